@@ -1,0 +1,15 @@
+# TSV data router: top-level make file
+BUILD ?= build
+
+.PHONY: all test lint model sim tile top signoff clean
+
+all: tile top
+
+-include tools/tools.mk
+-include tb/tb.mk
+-include model/model.mk
+-include flow/tile/tile.mk
+-include flow/top/top.mk
+
+clean:
+	rm -rf $(BUILD)/*
