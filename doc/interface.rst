@@ -390,7 +390,13 @@ up map, and the array's spare counters keep their counts.
 
 A clear-on-read register returns its value and clears it in one access. A
 monitor beat in the same cycle as that clear is kept, so the counter reads 1
-afterwards.
+afterwards, and beats that a flush drops in that cycle likewise stay in
+``FLUSH_COUNT``. In ``ERROR`` an event and a write-1-to-clear of the same bit
+in one cycle leave the bit set. A write response carries data 0. A refused
+``CTRL`` write sets only ``ERROR[1]`` or ``ERROR[2]``, not ``ERROR[0]``.
+Each ``MASK`` word is judged on its own when it is written, with the other two
+words as they stand, so a fault list that needs several words can pass through
+an intermediate map on the way.
 
 Enable, drain and flush
 ~~~~~~~~~~~~~~~~~~~~~~~
