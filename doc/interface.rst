@@ -217,7 +217,7 @@ Each array and direction has an 80-bit fault mask, bit ``j`` set for a
 faulty TSV ``j``. Logical lane ``i`` goes to the ``i``-th fault-free TSV in
 ascending order, so its shift ``s(i)`` is the number of faulty TSVs below
 it. A mask is repairable when every lane's shift is at most ``REMAP_REACH``
-(the tile's parameter, 8 in this design) and at least 72 TSVs are
+(the tile's parameter, from 4 to 8; the plan gives its value) and at least 72 TSVs are
 fault-free. The TSVs that carry no lane (faulty ones and those above lane 71)
 are driven low on ``tsv_dn_lane`` and ignored on ``tsv_up_lane``.
 
@@ -375,15 +375,15 @@ status 2.
      - 0
      - [15:0] beats dropped by flushes, saturating
 
-After reset every PC's banks groups steer to array ``p/2`` (``STEER0`` and
+After reset every PC's bank groups steer to array ``p/2`` (``STEER0`` and
 ``STEER1`` read 0x55550000 and 0xFFFFAAAA), all masks are clear, DBI is off
 and the tile is enabled, so traffic can start at once.
 
 A write marked "drained" is done only while ``enable`` is 0, ``drained`` is
 1 and ``busy`` is 0; otherwise it is refused (status 1, ``ERROR[0]`` set) and
 changes nothing. A ``MASK`` write that is done starts the computation of
-that array's lane map in that direction, which holds ``busy`` for about 80
-cycles. When it ends, ``refused_dn`` or ``refused_up`` of that array shows
+that array's lane map in that direction, which holds ``busy`` for 82 cycles
+(2 cycles when the mask is refused). When it ends, ``refused_dn`` or ``refused_up`` of that array shows
 whether the mask just written (with the other words of that mask) is
 repairable, and a repairable map is in force. ``SPARE_TSV`` follows the new
 up map, and the array's spare counters keep their counts.
@@ -468,6 +468,8 @@ are asserted together, the divider's clock gate is held open, so
 ``clk_axi`` (and ``clk_axi_out``) equals ``clk`` and every register on it
 sees edges during the reset; the division by two restarts with a known phase
 when either reset ends, and the AXI slave leaves reset only afterwards.
+The AXI master shares ``axi_aresetn`` and must be held in reset while
+``clk_axi_out`` runs at the full rate.
 
 AXI4-Lite registers
 -------------------
@@ -521,4 +523,6 @@ added amount.
 The sweep runs while ``SWEEP_CTRL[0]`` is 1 and no AXI access is waiting for
 the ring. It reads (and so clears) every tile's ``SPARE_COUNT`` and
 ``FLUSH_COUNT`` registers in turn, tile 0 to 7, and adds each value to its
-total. An AXI access waits for at most the sweep access in flight.
+total. An AXI access waits for at most the sweep access in flight. Because AXI
+accesses go first, software that keeps the ring busy without pause delays the
+sweep, and a counter can then saturate before it is read.
