@@ -511,7 +511,8 @@ Addresses are byte addresses on 16 bits; every access is one 32-bit word.
 An access whose ``wstrb`` is not 0xF, whose address is not a multiple of 4
 or names no register, a tile access whose ring status is not 0, and any
 access while the core side is in reset, answers ``SLVERR`` (read data 0).
-The others answer ``OKAY``.
+The others answer ``OKAY``. A write to ``ID`` or ``TOP_STATUS`` answers
+``OKAY`` and has no effect.
 
 The slave takes one access at a time, in the order that they arrive; when a
 write (address and data) and a read arrive in the same cycle, the write goes
