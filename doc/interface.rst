@@ -201,10 +201,14 @@ byte whose DBI bit is 1 is inverted before the remap.
 Each array is granted to one word from its beat 0 to its beat 3, so beats of
 two words never interleave on an array. When several PCs have a word waiting
 for one array, the array takes them in round-robin order of PC number,
-starting after the PC that it served last. Within one array a PC's words
+starting after the PC that it served last (after reset or a flush, as if PC 7
+had been served last). Within one array a PC's words
 leave in order. Words of one PC on two arrays may leave in either order,
 because each array stalls on its own ``tsv_dn_ready``. The far side restores
-a PC's order by ``tsv_dn_seq`` (order is free across arrays).
+a PC's order by ``tsv_dn_seq`` (order is free across arrays). To keep that
+number unambiguous, a PC's word is not granted while the same PC's word with
+the same ``tsv_dn_seq`` (16 words older) is still in the tile, so the far side
+must be able to hold up to 15 words of one PC while it waits for an older one.
 
 Without contention a beat taken at the PHY port in cycle ``t`` is offered on
 the TSV port from cycle ``t+5``. A word waiting for a busy array also holds
@@ -432,6 +436,12 @@ side keeps its framing: a PHY write port that is inside a word takes the
 rest of that word's beats and drops them (counted), and a PHY read port that
 has delivered part of a word completes it with beats of all zeros (data,
 DBI and ECC), also counted.
+
+A flush is the one exception to the valid and ready rule. In the cycle that
+it takes effect the tile may lower ``tsv_dn_valid`` and ``phy_rd_valid``, or
+replace an offered ``phy_rd_`` beat by the zero beat, without a transfer. The
+far side may withdraw a word that it offers on ``tsv_up_`` when it restarts,
+and the host's read credits restart as well.
 
 Resets
 ------
