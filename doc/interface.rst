@@ -414,7 +414,9 @@ nothing.
 When ``enable`` is cleared:
 
 - each PHY write port takes the rest of the word it is in and then takes no
-  beat 0;
+  beat 0 (because ``phy_wr_ready`` is registered, a port between words may
+  still take a beat 0 in the cycle that the write takes effect, and it then
+  takes that whole word);
 - each TSV up port takes the rest of the word it is in; if it is between
   words and its ``tsv_up_valid`` is high in the cycle that the write takes
   effect, it also takes that whole word; then it takes no beat 0;

@@ -1,0 +1,209 @@
+// Up path of one via array, stages R1 and R2.
+// R1 is the TSV port register. The port frames beats by its own count, and
+// once enable is low it opens only inside a word or for the one word it owes.
+// R2 applies the inverse remap, tags every beat with the pc and seq of its
+// beat 0, and feeds the framing check and the spare-TSV monitors.
+module tdr_up_array #(
+  parameter int REMAP_REACH = 8
+) (
+  input  logic            clk,
+  input  logic            reset,
+  input  logic            scan_en,
+  input  logic            enable,
+  input  logic            enable_falling,
+  input  logic            flush,
+
+  input  logic            tsv_valid,
+  output logic            tsv_ready,
+  input  logic [79:0]     tsv_lane,
+  input  logic [2:0]      tsv_pc,
+  input  logic [1:0]      tsv_beat,
+  input  logic [3:0]      tsv_seq,
+
+  input  logic [72*4-1:0] shift,
+  input  logic [8*7-1:0]  spare_tsv,
+
+  output logic            out_valid,
+  input  logic            out_ready,
+  output logic [71:0]     out_lanes,
+  output logic [1:0]      out_beat,
+  output logic [7:0]      out_pc,
+  output logic [3:0]      out_seq,
+
+  output logic            frame_error,
+  output logic [7:0]      spare_hit,
+  output logic            idle,
+  output logic [2:0]      drop_count
+);
+
+  localparam int R1_WIDTH = 91;
+  localparam int R2_WIDTH = 86;
+
+  logic       port_ready;
+  logic       handshake;
+  logic       word_start;
+  logic [1:0] port_count;
+  logic [1:0] port_count_next;
+  logic       owed;
+  logic       owed_next;
+  logic       r1_in_ready;
+  logic       r1_in_ready_next;
+
+  // Port framing
+  assign tsv_ready  = port_ready & ~reset;
+  assign handshake  = tsv_valid & tsv_ready;
+  assign word_start = handshake & (port_count == 2'd0);
+
+  assign port_count_next = flush ? 2'd0 : port_count + 2'(handshake);
+
+  // A port between words with valid high when enable falls owes that word.
+  always_comb begin
+    owed_next = owed | (enable_falling & tsv_valid & (port_count == 2'd0));
+    owed_next = owed_next & ~word_start & ~enable & ~flush;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      port_count <= 2'd0;
+      owed       <= 1'b0;
+      port_ready <= 1'b1;
+    end else begin
+      port_count <= port_count_next;
+      owed       <= owed_next;
+      port_ready <= r1_in_ready_next & ((port_count_next != 2'd0) | enable | owed_next);
+    end
+  end
+
+  // R1 port register
+  logic [R1_WIDTH-1:0] r1_data;
+  logic                r1_valid;
+  logic                r2_ready;
+  logic                r1_empty;
+  logic [1:0]          r1_drops;
+
+  tdr_skid #(
+    .WIDTH       (R1_WIDTH),
+    .INPUT_PORT  (1'b1)
+  ) u_r1 (
+    .clk           (clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .flush         (flush),
+    .fill          (1'b0),
+    .in_valid      (handshake),
+    .in_ready      (r1_in_ready),
+    .in_ready_next (r1_in_ready_next),
+    .in_data       ({port_count, tsv_seq, tsv_pc, tsv_beat, tsv_lane}),
+    .out_valid     (r1_valid),
+    .out_ready     (r2_ready),
+    .out_data      (r1_data),
+    .empty         (r1_empty),
+    .flush_drops   (r1_drops)
+  );
+
+  assert property (@(posedge clk) disable iff (reset) handshake |-> r1_in_ready);
+
+  // R1 fields
+  logic [79:0] r1_lane;
+  logic [1:0]  rx_beat;
+  logic [2:0]  rx_pc;
+  logic [3:0]  rx_seq;
+  logic [1:0]  framed_beat;
+  logic        move;
+
+  assign {framed_beat, rx_seq, rx_pc, rx_beat, r1_lane} = r1_data;
+  assign move = r1_valid & r2_ready;
+
+  // Word tags from beat 0
+  logic [2:0] held_pc;
+  logic [3:0] held_seq;
+  logic [2:0] word_pc;
+  logic [3:0] word_seq;
+  logic       mismatch;
+
+  always_ff @(posedge clk) begin
+    if (move && framed_beat == 2'd0) begin
+      held_pc  <= rx_pc;
+      held_seq <= rx_seq;
+    end
+  end
+
+  assign word_pc  = (framed_beat == 2'd0) ? rx_pc : held_pc;
+  assign word_seq = (framed_beat == 2'd0) ? rx_seq : held_seq;
+  assign mismatch = (rx_beat != framed_beat)
+                  | ((framed_beat != 2'd0) & ((rx_pc != held_pc) | (rx_seq != held_seq)));
+
+  // Framing check and spare monitors
+  logic [127:0] lane_padded;
+
+  assign lane_padded = {48'd0, r1_lane};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      frame_error <= 1'b0;
+      spare_hit   <= 8'd0;
+    end else begin
+      frame_error <= move & mismatch;
+      for (int m = 0; m < 8; m++) begin
+        spare_hit[m] <= move & lane_padded[spare_tsv[7*m +: 7]];
+      end
+    end
+  end
+
+  // Inverse remap
+  logic [71:0] lanes;
+  logic [15:0] candidates;
+
+  always_comb begin
+    for (int i = 0; i < 72; i++) begin
+      candidates = '0;
+      for (int s = 0; s <= REMAP_REACH; s++) begin
+        if (i + s < 80) begin
+          candidates[s] = r1_lane[i+s];
+        end
+      end
+      lanes[i] = candidates[shift[4*i +: 4]];
+    end
+  end
+
+  // R2 remap register
+  logic [7:0]          pc_onehot;
+  logic [R2_WIDTH-1:0] r2_data;
+  logic                r2_empty;
+  logic [1:0]          r2_drops;
+
+  assign pc_onehot = 8'd1 << word_pc;
+
+  tdr_skid #(
+    .WIDTH (R2_WIDTH)
+  ) u_r2 (
+    .clk           (clk),
+    .reset         (reset),
+    .scan_en       (scan_en),
+    .flush         (flush),
+    .fill          (1'b0),
+    .in_valid      (r1_valid),
+    .in_ready      (r2_ready),
+    .in_ready_next (),
+    .in_data       ({word_seq, pc_onehot, framed_beat, lanes}),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_data      (r2_data),
+    .empty         (r2_empty),
+    .flush_drops   (r2_drops)
+  );
+
+  assign {out_seq, out_pc, out_beat, out_lanes} = r2_data;
+
+  // Drain and drop accounting
+  assign idle = r1_empty & r2_empty & (port_count == 2'd0) & ~owed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      drop_count <= 3'd0;
+    end else begin
+      drop_count <= 3'(r1_drops) + 3'(r2_drops);
+    end
+  end
+
+endmodule
