@@ -1,9 +1,13 @@
 # TSV data router: top-level make file
 BUILD ?= build
 
-.PHONY: all test lint model sim tile top signoff clean
+.PHONY: all ci model sim tile top signoff clean
 
 all: tile top
+
+# The landing checks (README: test command)
+ci:
+	bash scripts/ci.sh
 
 -include tools/tools.mk
 -include tb/tb.mk

@@ -15,9 +15,25 @@ name = "shift"
 sdc = ["constraints/tdr_tile_shift.sdc"]
 
 # Tile budgets: the router's budget plus the worst top-level share (plan, Timing budgets)
+# The scan enable fans out to every scan flip-flop, so it gets the shorter budget in func
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+# A chain hop between tiles is registered at both ends and shifts at 100 MHz
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
 [[timing.port]]
 name = "phy_*"
-modes = ["func"]
 input_ns = [0.0, 0.650]
 output_ns = [0.0, 0.650]
 driver = "BUFx2_ASAP7_75t_R"
@@ -25,30 +41,16 @@ load_ff = 3.0
 
 [[timing.port]]
 name = "tsv_*"
-modes = ["func"]
 input_ns = [0.0, 0.605]
 output_ns = [0.0, 0.605]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
-[[timing.port]]
-name = "tbus_*"
-modes = ["func"]
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 3.0
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["func"]
-input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 3.0
-
+# Test bus, ring, reset and scan in func: registered at both ends of each hop
 [[timing.port]]
 name = "*"
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 

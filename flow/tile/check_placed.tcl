@@ -1,0 +1,52 @@
+# Placed tile against its constraints: every endpoint timed, every supply pin on the grid
+
+foreach lib $::env(TILE_LIBS) { read_liberty $lib }
+read_db $::env(TILE_ODB)
+puts "Reading constraints $::env(TILE_CHECK_SDC)"
+read_sdc $::env(TILE_CHECK_SDC)
+puts "Constraints read"
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+set failures {}
+
+# Unconstrained endpoints, unclocked registers, inputs without delays, loops
+with_output_to_variable setup_report { check_setup -verbose }
+if {[string trim $setup_report] ne ""} {
+  puts $setup_report
+  lappend failures "check_setup reports [llength [regexp -all -inline {Warning:[^\n]*} $setup_report]] kinds of problem"
+}
+
+# Supply pins of every cell, taps and fillers too
+set block [ord::get_db_block]
+set open_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr open_pins
+      if {$open_pins <= 10} { puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]" }
+    }
+  }
+}
+if {$open_pins} { lappend failures "$open_pins supply pins are not on VDD or VSS" }
+foreach net {VDD VSS} {
+  if {[catch { check_power_grid -net $net } message]} { lappend failures "power grid of $net: $message" }
+}
+
+# Worst paths at the slow corner, as placed
+set report $::env(TILE_REPORT)
+report_checks -path_delay max -group_path_count 10 -format end > $report
+report_checks -path_delay max -path_group clk -fields {slew cap fanout} -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -format end >> $report
+report_worst_slack -max -digits 1 >> $report
+report_tns -digits 1 >> $report
+puts "Setup at the slow corner: WNS [format %.1f [worst_slack -max]] ps, TNS [format %.1f [total_negative_slack -max]] ps"
+
+if {[llength $failures]} {
+  foreach failure $failures { puts "FAIL: $failure" }
+  exit 1
+}
+puts "Placed checks passed"

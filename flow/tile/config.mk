@@ -1,0 +1,71 @@
+# tdr_tile layout settings for OpenROAD-flow-scripts, ASAP7
+
+export DESIGN_NAME = tdr_tile
+export DESIGN_NICKNAME = tdr_tile
+export PLATFORM = asap7
+
+TILE_FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+TILE_ROOT := $(abspath $(TILE_FLOW_DIR)/../..)
+
+# Netlist and constraints
+export SDC_FILE = $(TILE_ROOT)/constraints/tdr_tile_func.sdc
+export TILE_SDC = $(SDC_FILE)
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+
+# Libraries: three threshold flavours, timed and repaired at the slow and fast corners
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan. The core holds the synthesized cells with scan flip-flops in place at 52%, in a
+# rectangle 1.6 times as tall as wide; die and core are fixed numbers so the outline never follows
+# a later netlist. Sites are 0.054 um and rows 0.27 um, with a margin of 1.08 um all round.
+TILE_CORE_SITES ?= 1688
+TILE_CORE_ROWS ?= 545
+TILE_MARGIN = 1.08
+TILE_CORE_W := $(shell echo "$(TILE_CORE_SITES) * 0.054" | bc -l)
+TILE_CORE_H := $(shell echo "$(TILE_CORE_ROWS) * 0.27" | bc -l)
+TILE_DIE_W := $(shell echo "$(TILE_CORE_W) + 2 * $(TILE_MARGIN)" | bc -l)
+TILE_DIE_H := $(shell echo "$(TILE_CORE_H) + 2 * $(TILE_MARGIN)" | bc -l)
+export DIE_AREA = 0 0 $(TILE_DIE_W) $(TILE_DIE_H)
+export CORE_AREA = $(TILE_MARGIN) $(TILE_MARGIN) $(shell echo "$(TILE_CORE_W) + $(TILE_MARGIN)" | bc -l) $(shell echo "$(TILE_CORE_H) + $(TILE_MARGIN)" | bc -l)
+
+export FOOTPRINT_TCL = $(TILE_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW_DIR)/floorplan.tcl
+export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
+
+# Power grid straps; the pin placer and the top read the same numbers
+export TILE_M5_STRAP_WIDTH = 0.12
+export TILE_M5_STRAP_SPACING = 0.072
+export TILE_M5_STRAP_PITCH = 5.4
+export TILE_M5_STRAP_OFFSET = 0.3
+export TILE_M6_STRAP_WIDTH = 0.288
+export TILE_M6_STRAP_SPACING = 0.096
+export TILE_M6_STRAP_PITCH = 5.4
+export TILE_M6_STRAP_OFFSET = 0.513
+
+# Test bus band on the south and north edges, in M5 tracks
+export TILE_TBUS_TRACK_STEP = 2
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(TILE_FLOW_DIR)/place.tcl
+
+# Clock tree and repair. Port budgets follow the built tree, so the constraints are read again after
+# clock tree synthesis and the flow's own repair there is replaced by the hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+export SKIP_REPORT_METRICS = 1

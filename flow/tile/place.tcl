@@ -1,0 +1,3 @@
+# After repair_design at placement: setup repair on placement parasitics, before legalising
+
+repair_timing_helper -setup

@@ -1,0 +1,116 @@
+# tdr_tile: synthesis, layout and the checks that CI runs on the placed tile
+
+TILE_BUILD := $(BUILD)/tile
+TILE_DESIGN ?= designs/tdr_tile.json
+TILE_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TILE_DESIGN)'))['files']))")
+TILE_THREADS := 6
+TILE_SDC := constraints/tdr_tile_func.sdc
+TILE_SIGNOFF ?= signoff/tdr_tile.toml
+
+# Slow-corner libraries of the three flavours; RVT first, as it sets the units
+TILE_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TILE_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(TILE_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)) $(TILE_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+# Plain flip-flops must have a scan twin (DFFHQNx1 to x3 become SDFHx1 to x3), so the one with Q,
+# the falling-edge, set-reset and latch cells stay out. The weak x1p and xp cells crowd the rows.
+TILE_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+TILE_FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+# Synthesis
+TILE_SYNTH := $(TILE_BUILD)/synth
+TILE_NETLIST := $(TILE_SYNTH)/tdr_tile.v
+
+$(TILE_NETLIST): $(TILE_DESIGN) $(TILE_FILES) $(TILE_SDC) tools/synth.tcl
+	rm -rf $(TILE_SYNTH)
+	mkdir -p $(TILE_SYNTH)
+	$(call synthesize,tdr_tile,$(TILE_SYNTH),$(TILE_SDC),$(TILE_THREADS),$(TILE_LIBS),$(TILE_SYNTH_DONT_USE),$(TILE_FILES))
+
+# Layout through OpenROAD-flow-scripts. Each stage is redone when its input or its own script changes;
+# the flow's synthesis is skipped, as the netlist above stands in for it.
+TILE_WORK := $(abspath $(TILE_BUILD))
+TILE_RESULTS := $(TILE_WORK)/results/asap7/tdr_tile/base
+TILE_LOGS := $(TILE_WORK)/logs/asap7/tdr_tile/base
+TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/tile/config.mk) WORK_HOME=$(TILE_WORK) NUM_CORES=$(TILE_THREADS) \
+  DONT_USE_CELLS="$(TILE_FLOW_DONT_USE)" $(LAYOUT_FLOW_ARGS) \
+  -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc
+
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST)
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE_NETLIST) $@
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+
+$(TILE_RESULTS)/1_synth.odb: $(TILE_RESULTS)/1_2_yosys.v
+	$(TILE_FLOW) do-1_synth
+
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb flow/tile/pins.tcl flow/tile/floorplan.tcl flow/tile/scan_swap.tcl flow/tile/pdn.tcl
+	$(TILE_FLOW) do-floorplan
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb flow/tile/scan_stitch.tcl flow/tile/place.tcl
+	$(TILE_FLOW) do-place
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/tile/cts.tcl
+	$(TILE_FLOW) do-cts
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb
+	$(TILE_FLOW) do-route
+
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+	$(TILE_FLOW) do-finish
+
+# Hand-off files at fixed places
+$(TILE_BUILD)/floorplan.def: $(TILE_RESULTS)/2_floorplan.odb flow/tile/export.tcl
+	TILE_ODB=$< TILE_DEF=$@ $(call layout_script,flow/tile/export.tcl,$@.log,$(TILE_THREADS))
+
+$(TILE_BUILD)/placed.def: $(TILE_RESULTS)/3_place.odb flow/tile/export.tcl
+	TILE_ODB=$< TILE_DEF=$@ TILE_VERILOG=$(TILE_BUILD)/placed.v \
+	  $(call layout_script,flow/tile/export.tcl,$@.log,$(TILE_THREADS))
+
+# Constraint and supply checks on the placed tile, in both modes
+$(TILE_BUILD)/placed.checked: $(TILE_RESULTS)/3_place.odb flow/tile/check_placed.tcl constraints/tdr_tile_func.sdc constraints/tdr_tile_shift.sdc
+	for mode in func shift; do \
+	  TILE_ODB=$< TILE_LIBS="$(TILE_LIBS)" TILE_CHECK_SDC=constraints/tdr_tile_$$mode.sdc TILE_REPORT=$(TILE_BUILD)/placed_$$mode.rpt \
+	    $(call layout_script,flow/tile/check_placed.tcl,$(TILE_BUILD)/check_placed_$$mode.log,$(TILE_THREADS)) || exit 1; \
+	  $(call layout_log_constraints,$(TILE_BUILD)/check_placed_$$mode.log) || exit 1; \
+	done
+	touch $@
+
+# Equivalence of the placed netlist with the RTL, scan shift held off and scan outputs left out
+TILE_EQUIV := $(TILE_BUILD)/equivalence
+$(TILE_EQUIV)/passed: $(TILE_BUILD)/placed.def $(TILE_NETLIST)
+	rm -rf $(TILE_EQUIV)
+	mkdir -p $(TILE_EQUIV)/inputs
+	$(call equivalence_reference,tdr_tile,$(TILE_EQUIV)/inputs/reference.v,$(TILE_LIBS),scan_out,$(TILE_FILES))
+	cp $(TILE_BUILD)/placed_noscan.v $(TILE_EQUIV)/inputs/netlist.v
+	cp -r $(TILE_SYNTH)/stages $(TILE_EQUIV)/inputs/stages
+	$(call equivalence_job,tdr_tile,inputs/reference.v,inputs/netlist.v,$(TILE_LIBS),inputs/stages,scan_en: 0,1200,$(TILE_EQUIV)/job.yaml)
+	$(call equivalence_check,$(TILE_EQUIV),job.yaml)
+	touch $@
+
+# Sign-off's early checks on the placed DEF
+$(TILE_BUILD)/early.passed: $(TILE_BUILD)/placed.def constraints/tdr_tile_func.sdc constraints/tdr_tile_shift.sdc
+	signoff run $(TILE_SIGNOFF) --early $(TILE_BUILD)/placed.def > $(TILE_BUILD)/early.log 2>&1
+	touch $@
+
+# Floorplan, pin and scan targets held against the floorplan and placed DEFs and the flow's layers
+$(TILE_BUILD)/floorplan.checked: $(TILE_BUILD)/floorplan.def $(TILE_BUILD)/placed.def scripts/check_floorplan.tcl
+	for stage in floorplan placed; do \
+	  TILE_CHECK_DEF=$(TILE_BUILD)/$$stage.def TILE_CHECK_STAGE=$$stage MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 \
+	    openroad -no_init -no_splash -threads $(TILE_THREADS) -exit scripts/check_floorplan.tcl \
+	    > $(TILE_BUILD)/check_floorplan_$$stage.log 2>&1 || exit 1; \
+	done
+	touch $@
+
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-ci tile-clean
+tile-synth: $(TILE_NETLIST)
+tile-floorplan: $(TILE_BUILD)/floorplan.def
+tile-place: $(TILE_BUILD)/placed.def
+tile-cts: $(TILE_RESULTS)/4_cts.odb
+tile-route: $(TILE_RESULTS)/5_route.odb
+tile-final: $(TILE_RESULTS)/6_final.odb
+tile-ci: $(TILE_BUILD)/placed.checked $(TILE_EQUIV)/passed $(TILE_BUILD)/early.passed $(TILE_BUILD)/floorplan.checked
+
+tile-clean:
+	rm -rf $(TILE_BUILD)/synth $(TILE_BUILD)/results $(TILE_BUILD)/logs $(TILE_BUILD)/reports $(TILE_BUILD)/objects
+	rm -f $(TILE_BUILD)/*.def $(TILE_BUILD)/*.v $(TILE_BUILD)/*.log $(TILE_BUILD)/*.checked $(TILE_BUILD)/*.passed
+	rm -rf $(TILE_EQUIV)
