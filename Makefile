@@ -14,6 +14,7 @@ ci:
 -include model/model.mk
 -include flow/tile/tile.mk
 -include flow/top/top.mk
+-include scripts/scripts.mk
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+"""Static drop of the top and the tile added at each tile, against the router's limit."""
+
+import argparse
+import csv
+import sys
+from pathlib import Path
+
+COLUMNS = ("Instance", "Terminal", "Layer", "X location", "Y location", "Voltage")
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_drops(path, rail, supply):
+    """Drop in volts at each row of a voltage file, by instance."""
+    if not path.is_file():
+        raise Unreadable(f"{path}: no such file, so the sign-off run of that level has not been made")
+    drops = {}
+    with open(path, newline="") as stream:
+        reader = csv.DictReader(stream)
+        if tuple(reader.fieldnames or ()) != COLUMNS:
+            raise Unreadable(f"{path}: header {reader.fieldnames}, expected {','.join(COLUMNS)}")
+        for line, row in enumerate(reader, start=2):
+            try:
+                volts = float(row["Voltage"])
+            except (TypeError, ValueError):
+                raise Unreadable(f"{path}:{line}: unparsed voltage {row['Voltage']!r}") from None
+            drop = supply - volts if rail == "power" else volts
+            if not -1e-6 <= drop <= supply:
+                raise Unreadable(f"{path}:{line}: {volts} V is outside the rail")
+            instance = row["Instance"].replace("\\", "")
+            drops[instance] = max(drop, drops.get(instance, drop))
+    if not drops:
+        raise Unreadable(f"{path}: no rows")
+    return drops
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top-ir", required=True, help="folder of the top's NET.voltage.csv files")
+    parser.add_argument("--tile-ir", required=True, help="folder of the tile's NET.voltage.csv files")
+    parser.add_argument("--rail", action="append", required=True, metavar="NET=power|ground")
+    parser.add_argument("--tiles", nargs="+", required=True, help="tile instances at the top")
+    parser.add_argument("--supply", type=float, required=True, help="supply of the analysis, in volts")
+    parser.add_argument("--scale", type=float, required=True, help="power factor over the workload's")
+    parser.add_argument("--limit", type=float, required=True, help="largest combined drop, percent of supply")
+    args = parser.parse_args()
+
+    limit_mv = 10 * args.limit * args.supply
+    worst = 0.0
+    failed = False
+    print(f"{'rail':<5} {'tile':<8} {'top mV':>8} {'tile mV':>8} {'sum mV':>8} {'x scale':>8} {'% supply':>9}")
+    for entry in args.rail:
+        net, _, rail = entry.partition("=")
+        if rail not in ("power", "ground"):
+            print(f"FAIL {entry}: give NET=power or NET=ground")
+            return 1
+        try:
+            top = read_drops(Path(args.top_ir) / f"{net}.voltage.csv", rail, args.supply)
+            tile = read_drops(Path(args.tile_ir) / f"{net}.voltage.csv", rail, args.supply)
+        except Unreadable as problem:
+            print(f"FAIL {net}: {problem}")
+            return 1
+
+        # The tile's worst row stands for every copy, as the tile grid is one design
+        tile_mv = 1e3 * max(tile.values())
+        tile_at = max(tile, key=tile.get)
+        missing = [name for name in args.tiles if name not in top]
+        if missing:
+            print(f"FAIL {net}: no row of the top's voltage file for {', '.join(missing)}")
+            return 1
+        for name in args.tiles:
+            top_mv = 1e3 * top[name]
+            scaled = args.scale * (top_mv + tile_mv)
+            percent = scaled / (10 * args.supply)
+            worst = max(worst, percent)
+            over = scaled > limit_mv
+            failed |= over
+            print(f"{net:<5} {name:<8} {top_mv:>8.2f} {tile_mv:>8.2f} {top_mv + tile_mv:>8.2f} {scaled:>8.2f} "
+                  f"{percent:>8.2f}%{' over' if over else ''}")
+        print(f"{net:<5} tile's worst row at {tile_at}")
+
+    print(f"{'FAIL' if failed else 'PASS'} combined static drop: worst {worst:.2f}% of {args.supply:g} V "
+          f"at {args.scale:g} times the workload's power, limit {args.limit:g}%")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,112 @@
+# Flat timing across the hierarchy, one mode and one corner per session
+
+proc require {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "FAIL flat timing: $name is not set"
+    exit 1
+  }
+  return $::env($name)
+}
+
+proc require_file {path} {
+  if {![file isfile $path]} {
+    puts "FAIL flat timing: $path: no such file"
+    exit 1
+  }
+  return $path
+}
+
+set top [require FLAT_TOP]
+set mode [require FLAT_MODE]
+set corner [require FLAT_CORNER]
+set checks [require FLAT_CHECKS]
+set report_file [require FLAT_REPORT]
+
+# Libraries and netlists
+if {[llength [info commands read_lef]] && [info exists ::env(FLAT_LEFS)]} {
+  foreach lef $::env(FLAT_LEFS) { read_lef [require_file $lef] }
+}
+foreach lib [require FLAT_LIBS] { read_liberty [require_file $lib] }
+foreach netlist [require FLAT_NETLISTS] { read_verilog [require_file $netlist] }
+
+# The layout tool flattens on linking unless told to keep the tiles as instances
+if {[llength [info commands read_lef]]} { link_design -hier $top } else { link_design $top }
+
+# Parasitics, each tile's under its instance
+read_spef [require_file [require FLAT_TOP_SPEF]]
+set block_spef [require_file [require FLAT_BLOCK_SPEF]]
+foreach block [require FLAT_BLOCKS] {
+  if {[get_cells -quiet $block] eq ""} {
+    puts "FAIL flat timing: no instance $block in $top"
+    exit 1
+  }
+  read_spef -path $block $block_spef
+}
+
+# Constraints, read as sign-off reads them after the tree is built
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $corner
+read_sdc [require_file [require FLAT_SDC]]
+
+set report [open $report_file w]
+set failed 0
+
+# Every driver annotated
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+puts $report $annotation
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  puts "FAIL flat timing: report_parasitic_annotation gave no count of unannotated drivers"
+  exit 1
+}
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+if {![info exists partial]} { set partial 0 }
+if {$unannotated + $partial > 0} {
+  puts "FAIL annotation $mode $corner: $unannotated unannotated and $partial partially annotated drivers"
+  set failed 1
+}
+
+# Worst and total negative slack
+foreach check $checks {
+  set delay [dict get {setup max hold min} $check]
+  set worst [worst_slack -$delay]
+  set total [total_negative_slack -$delay]
+  if {$worst eq "" || ![string is double -strict $worst]} {
+    puts "FAIL flat timing: no $check path in $mode at $corner"
+    exit 1
+  }
+  set verdict [expr {$worst < 0 ? "FAIL" : "ok"}]
+  if {$worst < 0} { set failed 1 }
+  puts [format "%-4s %-5s %-5s %-2s WNS %8.1f ps  TNS %10.1f ps" $verdict $check $mode $corner $worst $total]
+  puts $report "# $check, worst paths"
+  sta::redirect_string_begin
+  report_checks -path_delay $delay -group_path_count 5 -format full_clock_expanded -digits 1
+  puts $report [sta::redirect_string_end]
+}
+
+# Hops between tiles: test bus up each column, ring and scan, register to register
+set hops [expr {[info exists ::env(FLAT_HOPS)] ? $::env(FLAT_HOPS) : {}}]
+foreach {from to} $hops {
+  foreach check $checks {
+    set delay [dict get {setup max hold min} $check]
+    set paths [find_timing_paths -from [get_cells $from/*] -to [get_cells $to/*] -path_delay $delay]
+    if {[llength $paths] == 0} {
+      puts "FAIL flat timing: no $check path from $from to $to in $mode"
+      exit 1
+    }
+    set slack [get_property [lindex $paths 0] slack]
+    set verdict [expr {$slack < 0 ? "FAIL" : "ok"}]
+    if {$slack < 0} { set failed 1 }
+    puts [format "%-4s %-5s hop %s -> %s: slack %.1f ps" $verdict $check $from $to $slack]
+    puts $report "# $check, hop $from -> $to"
+    sta::redirect_string_begin
+    report_checks -from [get_cells $from/*] -to [get_cells $to/*] -path_delay $delay -format full_clock_expanded -digits 1
+    puts $report [sta::redirect_string_end]
+  }
+}
+
+close $report
+puts "[expr {$failed ? {FAIL} : {PASS}}] flat timing $mode $corner ($checks)"
+exit $failed

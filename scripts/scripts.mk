@@ -1,0 +1,138 @@
+# The project's own sign-off scripts, for what the sign-off command does not measure
+
+-include tools/scripts.mk
+
+SCRIPTS_BUILD := $(BUILD)/scripts
+SCRIPTS_THREADS := 2
+TILES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
+
+# Final files of each level, as its sign-off run leaves them
+TILE_RUN ?= $(BUILD)/signoff/tdr_tile
+TOP_RUN ?= $(BUILD)/signoff/tdr_top
+TILE_FINAL_DEF ?= $(BUILD)/tile/final/tdr_tile.def
+TOP_FINAL_DEF ?= $(BUILD)/top/final/tdr_top.def
+TILE_FINAL_NETLIST ?= $(TILE_RUN)/layout/final.v
+TOP_FINAL_NETLIST ?= $(TOP_RUN)/layout/final.v
+TILE_VIEWS ?= $(BUILD)/tile/views
+
+# Kit views by corner
+KIT := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# $(call kit_libs,CORNER)
+kit_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE,$(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+tile_view = $(TILE_VIEWS)/tdr_tile_$(if $(filter SS,$(1)),slow,fast).lib
+
+.PHONY: check-scripts check-slvt check-ir-combined check-clock-levels check-flat-timing check-scan-shift \
+  check-scan-shift-tile check-scan-shift-top
+check-scripts: check-slvt check-ir-combined check-clock-levels check-flat-timing check-scan-shift
+
+# Runs a check, keeps its log and fails with it
+# $(call logged,LOG,COMMAND)
+logged = mkdir -p $(dir $(1)) && ( $(2) ) > $(1) 2>&1; status=$$?; cat $(1); exit $$status
+
+# SLVT share, per level and over the router
+SLVT_LIMIT_PCT := 28
+SLVT_TILE ?= $(TILE_FINAL_DEF)
+SLVT_TOP ?= $(TOP_FINAL_DEF)
+check-slvt:
+	@$(call logged,$(SCRIPTS_BUILD)/slvt.log,python3 scripts/check_slvt.py --limit $(SLVT_LIMIT_PCT) \
+	  tdr_tile=$(SLVT_TILE) tdr_top=$(SLVT_TOP) --router tdr_top)
+
+# Static drop of both levels added at each tile. The limit applies at 1.25 times the workload's power,
+# and each level's run analyses the workload itself at the typical corner's 0.7 V.
+IR_LIMIT_PCT := 3
+IR_POWER_SCALE := 1.25
+IR_SUPPLY_V := 0.7
+IR_TOP ?= $(TOP_RUN)/ir
+IR_TILE ?= $(TILE_RUN)/ir
+check-ir-combined:
+	@$(call logged,$(SCRIPTS_BUILD)/ir_combined.log,python3 scripts/check_ir_combined.py \
+	  --top-ir $(IR_TOP) --tile-ir $(IR_TILE) --rail VDD=power --rail VSS=ground --tiles $(TILES) \
+	  --supply $(IR_SUPPLY_V) --scale $(IR_POWER_SCALE) --limit $(IR_LIMIT_PCT))
+
+# Clock arrival at the tiles' registers, from the top's arrival at each clock pin and the tile's own tree.
+# The specification sets no limit across levels, so the spread of mean arrivals is held to 5% of the
+# period, the window that sign-off gives registers on port paths within one level of this kit.
+CLOCK_LEVELS_LIMIT_PS := 44
+CLOCK_CORNERS := SS FF
+CLOCK_BUILD := $(SCRIPTS_BUILD)/clock_levels
+CLOCK_TILE_NETLIST ?= $(TILE_FINAL_NETLIST)
+CLOCK_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
+CLOCK_TILE_SPEF ?= $(TILE_RUN)/parasitics/CORNER.spef
+CLOCK_TOP_SPEF ?= $(TOP_RUN)/parasitics/CORNER.spef
+CLOCK_TILE_SDC ?= constraints/tdr_tile_func.sdc
+CLOCK_TOP_SDC ?= constraints/tdr_top_func.sdc
+check-clock-levels:
+	@mkdir -p $(CLOCK_BUILD)
+	@for corner in $(CLOCK_CORNERS); do \
+	  ARRIVAL_TOP=tdr_tile ARRIVAL_CLOCK=clk ARRIVAL_MODE=func ARRIVAL_CORNER=$$corner \
+	  ARRIVAL_LEFS="$(KIT_LEFS)" ARRIVAL_LIBS="$(call kit_libs,$${corner})" ARRIVAL_NETLIST=$(CLOCK_TILE_NETLIST) \
+	  ARRIVAL_SPEF=$(subst CORNER,$${corner},$(CLOCK_TILE_SPEF)) ARRIVAL_SDC=$(CLOCK_TILE_SDC) \
+	  ARRIVAL_OUT=$(CLOCK_BUILD)/tile_$$corner.tsv \
+	    $(call layout_script,scripts/clock_arrivals.tcl,$(CLOCK_BUILD)/tile_$$corner.log,$(SCRIPTS_THREADS)) \
+	    || { tail -3 $(CLOCK_BUILD)/tile_$$corner.log; exit 1; }; \
+	  ARRIVAL_TOP=tdr_top ARRIVAL_CLOCK=clk ARRIVAL_MODE=func ARRIVAL_CORNER=$$corner \
+	  ARRIVAL_LEFS="$(KIT_LEFS) $(TILE_VIEWS)/tdr_tile.lef" \
+	  ARRIVAL_LIBS="$(call kit_libs,$${corner}) $(TILE_VIEWS)/tdr_tile_$$(test $$corner = SS && echo slow || echo fast).lib" \
+	  ARRIVAL_NETLIST=$(CLOCK_TOP_NETLIST) ARRIVAL_SPEF=$(subst CORNER,$${corner},$(CLOCK_TOP_SPEF)) \
+	  ARRIVAL_SDC=$(CLOCK_TOP_SDC) ARRIVAL_BLOCK_PINS="$(addsuffix /clk,$(TILES))" ARRIVAL_OUT=$(CLOCK_BUILD)/top_$$corner.tsv \
+	    $(call layout_script,scripts/clock_arrivals.tcl,$(CLOCK_BUILD)/top_$$corner.log,$(SCRIPTS_THREADS)) \
+	    || { tail -3 $(CLOCK_BUILD)/top_$$corner.log; exit 1; }; \
+	done
+	@$(call logged,$(CLOCK_BUILD)/check.log,python3 scripts/check_clock_levels.py --limit $(CLOCK_LEVELS_LIMIT_PS) \
+	  --tiles $(addsuffix /clk,$(TILES)) \
+	  $(foreach corner,$(CLOCK_CORNERS),--corner $(corner) $(CLOCK_BUILD)/top_$(corner).tsv $(CLOCK_BUILD)/tile_$(corner).tsv))
+
+# Flat timing with every tile's netlist and parasitics under its instance: setup and hold at the slow
+# corner, hold at the fast one, in both modes. Hops are register to register between tiles: the test bus
+# up each column and the ring in func, the scan chains up each column in shift.
+FLAT_BUILD := $(SCRIPTS_BUILD)/flat_timing
+FLAT_TILE_NETLIST ?= $(TILE_FINAL_NETLIST)
+FLAT_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
+FLAT_TILE_SPEF ?= $(TILE_RUN)/parasitics/CORNER.spef
+FLAT_TOP_SPEF_FILE ?= $(TOP_RUN)/parasitics/CORNER.spef
+FLAT_SDC ?= constraints/tdr_top_MODE.sdc
+FLAT_HOPS_COLUMNS := u_tile0 u_tile1 u_tile1 u_tile2 u_tile2 u_tile3 u_tile4 u_tile5 u_tile5 u_tile6 u_tile6 u_tile7
+FLAT_HOPS_func := $(FLAT_HOPS_COLUMNS) u_tile3 u_tile7 u_tile7 u_tile6 u_tile6 u_tile5 u_tile5 u_tile4
+FLAT_HOPS_shift := $(FLAT_HOPS_COLUMNS)
+FLAT_RUNS := func:SS:setup+hold func:FF:hold shift:SS:setup+hold shift:FF:hold
+check-flat-timing:
+	@mkdir -p $(FLAT_BUILD)
+	@failed=0; for run in $(FLAT_RUNS); do \
+	  mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; checks=$$(echo $${rest#*:} | tr + ' '); \
+	  hops="$(FLAT_HOPS_func)"; test $$mode = shift && hops="$(FLAT_HOPS_shift)"; \
+	  FLAT_TOP=tdr_top FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CHECKS="$$checks" FLAT_HOPS="$$hops" \
+	  FLAT_LEFS="$(KIT_LEFS)" FLAT_LIBS="$(call kit_libs,$${corner})" \
+	  FLAT_NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST)" \
+	  FLAT_TOP_SPEF=$$(echo $(FLAT_TOP_SPEF_FILE) | sed s/CORNER/$$corner/) \
+	  FLAT_BLOCK_SPEF=$$(echo $(FLAT_TILE_SPEF) | sed s/CORNER/$$corner/) FLAT_BLOCKS="$(TILES)" \
+	  FLAT_SDC=$$(echo $(FLAT_SDC) | sed s/MODE/$$mode/) FLAT_REPORT=$(FLAT_BUILD)/$${mode}_$$corner.rpt \
+	    $(call layout_script,scripts/flat_timing.tcl,$(FLAT_BUILD)/$${mode}_$$corner.log,$(SCRIPTS_THREADS)); \
+	  status=$$?; grep -E '^(FAIL|PASS|ok)' $(FLAT_BUILD)/$${mode}_$$corner.log || tail -3 $(FLAT_BUILD)/$${mode}_$$corner.log; \
+	  test $$status = 0 || failed=1; \
+	done; test $$failed = 0
+
+# Scan shift through every chain of a level's netlist, with cell models written from the kit's Liberty
+SCAN_BUILD := $(SCRIPTS_BUILD)/scan
+SCAN_SEED := 1
+SCAN_TILE_NETLIST ?= $(TILE_FINAL_NETLIST)
+SCAN_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
+SCAN_CELLS := $(SCAN_BUILD)/cells.v
+$(SCAN_CELLS):
+	mkdir -p $(SCAN_BUILD)
+	TMPDIR=/tmp yosys -q -l $@.log -p "$(foreach lib,$(call kit_libs,SS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+check-scan-shift: check-scan-shift-tile check-scan-shift-top
+check-scan-shift-tile: $(SCAN_CELLS)
+	@mkdir -p $(SCAN_BUILD)/tile
+	@python3 scripts/scan_setup.py --top tdr_tile --chains 16 --cells $(SCAN_CELLS) --out $(SCAN_BUILD)/tile/bench.f \
+	  $(SCAN_TILE_NETLIST)
+	@$(call logged,$(SCAN_BUILD)/tile/shift.log,cd $(SCAN_BUILD)/tile && $(call scan_simulation,bench.f,$(SCAN_SEED),sim.log); \
+	  status=$$?; grep -iE '^(chain|pass)|error' sim.log | head -60; test $$status = 0)
+check-scan-shift-top: $(SCAN_CELLS)
+	@mkdir -p $(SCAN_BUILD)/top
+	@python3 scripts/scan_setup.py --top tdr_top --chains 36 --cells $(SCAN_CELLS) --out $(SCAN_BUILD)/top/bench.f \
+	  $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)
+	@$(call logged,$(SCAN_BUILD)/top/shift.log,cd $(SCAN_BUILD)/top && $(call scan_simulation,bench.f,$(SCAN_SEED),sim.log); \
+	  status=$$?; grep -iE '^(chain|pass)|error' sim.log | head -60; test $$status = 0)
