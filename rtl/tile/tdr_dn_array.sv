@@ -7,6 +7,7 @@ module tdr_dn_array #(
 ) (
   input  logic            clk,
   input  logic            reset,
+  input  logic            port_run,
   input  logic            scan_en,
   input  logic            flush,
 
@@ -124,6 +125,7 @@ module tdr_dn_array #(
     .scan_en       (scan_en),
     .flush         (flush),
     .fill          (1'b0),
+    .fill_select   (1'b0),
     .in_valid      (offered),
     .in_ready      (w3_ready),
     .in_ready_next (),
@@ -171,6 +173,7 @@ module tdr_dn_array #(
     .scan_en       (scan_en),
     .flush         (flush),
     .fill          (1'b0),
+    .fill_select   (1'b0),
     .in_valid      (w3_valid),
     .in_ready      (w4_ready),
     .in_ready_next (),
@@ -197,6 +200,7 @@ module tdr_dn_array #(
     .scan_en       (scan_en),
     .flush         (flush),
     .fill          (1'b0),
+    .fill_select   (1'b0),
     .in_valid      (w4_valid),
     .in_ready      (w5_ready),
     .in_ready_next (),
@@ -208,7 +212,7 @@ module tdr_dn_array #(
     .flush_drops   (w5_drops)
   );
 
-  assign tsv_valid = w5_valid & ~reset;
+  assign tsv_valid = w5_valid & port_run;
   assign {tsv_pc, tsv_seq, tsv_beat, tsv_lane} = w5_data;
 
   // Drain and drop accounting

@@ -6,6 +6,7 @@
 module tdr_rd_port (
   input  logic            clk,
   input  logic            reset,
+  input  logic            port_run,
   input  logic            scan_en,
   input  logic            flush,
   input  logic            dbi_enable,
@@ -108,6 +109,7 @@ module tdr_rd_port (
     .scan_en       (scan_en),
     .flush         (flush),
     .fill          (1'b0),
+    .fill_select   (1'b0),
     .in_valid      (offered),
     .in_ready      (r3_ready),
     .in_ready_next (),
@@ -167,6 +169,7 @@ module tdr_rd_port (
     .scan_en       (scan_en),
     .flush         (flush),
     .fill          (1'b0),
+    .fill_select   (1'b0),
     .in_valid      (r3_valid),
     .in_ready      (r4_ready),
     .in_ready_next (),
@@ -185,7 +188,7 @@ module tdr_rd_port (
   logic [1:0] port_count_next;
   logic       fill_next;
 
-  assign phy_valid       = r5_valid & ~reset;
+  assign phy_valid       = r5_valid & port_run;
   assign delivered       = phy_valid & phy_ready;
   assign port_count_next = port_count + 2'(delivered);
   assign fill_next       = (flush | fill_mode) & (port_count_next != 2'd0);
@@ -205,7 +208,9 @@ module tdr_rd_port (
   logic                r5_empty;
   logic [1:0]          r5_drops;
 
-  // A zero beat already waiting for the host is kept through a second flush.
+  // A zero beat already waiting for the host is kept through a second flush. The
+  // zero is selected whenever a fill can happen, which keeps phy_ready off the
+  // data mux. A flush that does not fill leaves main invalid anyway.
   tdr_skid #(
     .WIDTH       (R4_WIDTH),
     .OUTPUT_PORT (1'b1)
@@ -215,6 +220,7 @@ module tdr_rd_port (
     .scan_en       (scan_en),
     .flush         (flush & ~fill_mode),
     .fill          (fill_next),
+    .fill_select   (flush | fill_mode),
     .in_valid      (r4_valid & ~fill_mode),
     .in_ready      (r5_ready),
     .in_ready_next (),

@@ -9,6 +9,7 @@ module tdr_skid #(
   input  logic             scan_en,
   input  logic             flush,
   input  logic             fill,
+  input  logic             fill_select,
   input  logic             in_valid,
   output logic             in_ready,
   output logic             in_ready_next,
@@ -98,9 +99,15 @@ module tdr_skid #(
     .gated_clk   (skid_clk)
   );
 
-  // A fill loads an all-zero beat into the main entry.
+  // A fill loads an all-zero beat into the main entry. The zero is selected by
+  // fill_select, which comes from registered state, so a late out_ready reaches
+  // only the clock-gate enables and not the data mux. fill_select may also be set
+  // in a cycle without fill, but then main holds no valid beat afterwards.
+  assert property (@(posedge clk) disable iff (reset) fill |-> fill_select);
+  assert property (@(posedge clk) disable iff (reset) (fill_select && main_load && !fill) |-> !main_valid_next);
+
   always_ff @(posedge main_clk) begin
-    if (fill) begin
+    if (fill_select) begin
       main_data <= '0;
     end else if (skid_valid) begin
       main_data <= skid_data;

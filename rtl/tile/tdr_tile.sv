@@ -1,11 +1,11 @@
 // Router tile: eight PCs, four via arrays and one test-bus stage.
 // Write beats pass W1 and W2 in a per-PC port, then W3 to W5 in the array
 // that the steering table names. Read beats pass R1 and R2 in an array, then
-// R3 to R5 in the port of the PC that they are tagged with. Every stage has a
-// skid entry, so every ready is registered, and tdr_tile_ctrl holds the
+// R3 to R5 in the port of the PC that they are tagged with. Every stage holds
+// two beats, so every ready is registered, and tdr_tile_ctrl holds the
 // configuration that the stages use.
 module tdr_tile #(
-  parameter int REMAP_REACH = 8
+  parameter int REMAP_REACH = 4
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -50,11 +50,25 @@ module tdr_tile #(
   output logic [15:0]   scan_out
 );
 
-  // Tile reset register
-  logic reset;
+  // Tile reset registers
+  // Copies of one reset register, each placed by the logic or the ports that it
+  // serves. The port copies (west per PC pair, east per array) gate nothing but
+  // the valid and ready outputs, and they hold rst_n itself, the polarity that
+  // the output gate takes. Synthesis keeps equal registers apart.
+  logic       reset;
+  logic       ring_reset;
+  logic [3:0] west_reset;
+  logic [3:0] east_reset;
+  logic [3:0] west_port_run;
+  logic [3:0] east_port_run;
 
   always_ff @(posedge clk) begin
-    reset <= ~rst_n;
+    reset         <= ~rst_n;
+    ring_reset    <= ~rst_n;
+    west_reset    <= {4{~rst_n}};
+    east_reset    <= {4{~rst_n}};
+    west_port_run <= {4{rst_n}};
+    east_port_run <= {4{rst_n}};
   end
 
   // Scan chains are stitched after placement.
@@ -86,7 +100,7 @@ module tdr_tile #(
     .REMAP_REACH (REMAP_REACH)
   ) u_ctrl (
     .clk              (clk),
-    .reset            (reset),
+    .reset            (ring_reset),
     .scan_en          (scan_en),
     .cfg_in_valid     (cfg_in_valid),
     .cfg_in_flit      (cfg_in_flit),
@@ -123,36 +137,37 @@ module tdr_tile #(
   assign enable_falling = enable_last & ~enable;
 
   // Write ports, W1 and W2
-  logic [7:0]      wr_valid;
+  logic [8*4-1:0]  wr_request;
   logic [7:0]      wr_ready;
-  logic [8*4-1:0]  wr_target;
   logic [8*78-1:0] wr_beats;
+  logic [8*16-1:0] wr_retired;
   logic [7:0]      wr_idle;
   logic [8*3-1:0]  wr_drops;
 
   for (genvar p = 0; p < 8; p++) begin : g_wr
     tdr_wr_port u_wr_port (
-      .clk        (clk),
-      .reset      (reset),
-      .scan_en    (scan_en),
-      .enable     (enable),
-      .flush      (flush),
-      .dbi_enable (dbi_wr_enable[p]),
-      .steer      (steer[8*p +: 8]),
-      .phy_valid  (phy_wr_valid[p]),
-      .phy_ready  (phy_wr_ready[p]),
-      .phy_data   (phy_wr_data[64*p +: 64]),
-      .phy_dbi    (phy_wr_dbi[8*p +: 8]),
-      .phy_ecc    (phy_wr_ecc[8*p +: 8]),
-      .phy_bg     (phy_wr_bg[2*p +: 2]),
-      .out_valid  (wr_valid[p]),
-      .out_ready  (wr_ready[p]),
-      .out_target (wr_target[4*p +: 4]),
-      .out_lanes  (wr_beats[78*p +: 72]),
-      .out_beat   (wr_beats[78*p+72 +: 2]),
-      .out_seq    (wr_beats[78*p+74 +: 4]),
-      .idle       (wr_idle[p]),
-      .drop_count (wr_drops[3*p +: 3])
+      .clk         (clk),
+      .reset       (west_reset[p/2]),
+      .port_run    (west_port_run[p/2]),
+      .scan_en     (scan_en),
+      .enable      (enable),
+      .flush       (flush),
+      .dbi_enable  (dbi_wr_enable[p]),
+      .steer       (steer[8*p +: 8]),
+      .phy_valid   (phy_wr_valid[p]),
+      .phy_ready   (phy_wr_ready[p]),
+      .phy_data    (phy_wr_data[64*p +: 64]),
+      .phy_dbi     (phy_wr_dbi[8*p +: 8]),
+      .phy_ecc     (phy_wr_ecc[8*p +: 8]),
+      .phy_bg      (phy_wr_bg[2*p +: 2]),
+      .out_request (wr_request[4*p +: 4]),
+      .out_ready   (wr_ready[p]),
+      .out_lanes   (wr_beats[78*p +: 72]),
+      .out_beat    (wr_beats[78*p+72 +: 2]),
+      .out_seq     (wr_beats[78*p+74 +: 4]),
+      .retired     (wr_retired[16*p +: 16]),
+      .idle        (wr_idle[p]),
+      .drop_count  (wr_drops[3*p +: 3])
     );
   end
 
@@ -162,42 +177,10 @@ module tdr_tile #(
   logic [3:0]     dn_idle;
   logic [4*3-1:0] dn_drops;
 
-  // Word numbers still in the tile
-  // A PC's word waits while its namesake 16 words older is still held, so that
-  // tsv_dn_seq names exactly one word of that PC at the far side.
-  logic [8*16-1:0] dn_in_flight;
-  logic [7:0]      dn_blocked;
-  logic [8*16-1:0] dn_started;
-  logic [8*16-1:0] dn_finished;
-
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      dn_blocked[p] = (wr_beats[78*p+72 +: 2] == 2'd0) & dn_in_flight[16*p + int'(wr_beats[78*p+74 +: 4])];
-    end
-    for (int p = 0; p < 8; p++) begin
-      for (int s = 0; s < 16; s++) begin
-        dn_started[16*p+s]  = 1'b0;
-        dn_finished[16*p+s] = 1'b0;
-        for (int a = 0; a < 4; a++) begin
-          dn_started[16*p+s]  = dn_started[16*p+s] | (dn_take[8*a+p] & (wr_beats[78*p+72 +: 2] == 2'd0) & (wr_beats[78*p+74 +: 4] == 4'(s)));
-          dn_finished[16*p+s] = dn_finished[16*p+s] | (tsv_dn_valid[a] & tsv_dn_ready[a] & (tsv_dn_beat[2*a +: 2] == 2'd3) & (tsv_dn_pc[3*a +: 3] == 3'(p)) & (tsv_dn_seq[4*a +: 4] == 4'(s)));
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset || flush) begin
-      dn_in_flight <= '0;
-    end else begin
-      dn_in_flight <= (dn_in_flight | dn_started) & ~dn_finished;
-    end
-  end
-
   always_comb begin
     for (int a = 0; a < 4; a++) begin
       for (int p = 0; p < 8; p++) begin
-        dn_request[8*a+p] = wr_valid[p] & wr_target[4*p+a] & ~dn_blocked[p];
+        dn_request[8*a+p] = wr_request[4*p+a];
       end
     end
     for (int p = 0; p < 8; p++) begin
@@ -208,12 +191,44 @@ module tdr_tile #(
     end
   end
 
+  // Words that left the tile
+  // The last beat of each word taken at a TSV port is registered here, at the
+  // east edge, so tsv_dn_ready loads one flop. The write ports clear the
+  // word's number a cycle later and allow for that lag.
+  logic [3:0]  dn_retired;
+  logic [11:0] dn_retired_pc;
+  logic [15:0] dn_retired_seq;
+
+  always_ff @(posedge clk) begin
+    for (int a = 0; a < 4; a++) begin
+      if (east_reset[a]) begin
+        dn_retired[a] <= 1'b0;
+      end else begin
+        dn_retired[a] <= tsv_dn_valid[a] & tsv_dn_ready[a] & (tsv_dn_beat[2*a +: 2] == 2'd3);
+      end
+    end
+    dn_retired_pc  <= tsv_dn_pc;
+    dn_retired_seq <= tsv_dn_seq;
+  end
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      for (int s = 0; s < 16; s++) begin
+        wr_retired[16*p+s] = 1'b0;
+        for (int a = 0; a < 4; a++) begin
+          wr_retired[16*p+s] = wr_retired[16*p+s] | (dn_retired[a] & (dn_retired_pc[3*a +: 3] == 3'(p)) & (dn_retired_seq[4*a +: 4] == 4'(s)));
+        end
+      end
+    end
+  end
+
   for (genvar a = 0; a < 4; a++) begin : g_dn
     tdr_dn_array #(
       .REMAP_REACH (REMAP_REACH)
     ) u_dn_array (
       .clk        (clk),
-      .reset      (reset),
+      .reset      (east_reset[a]),
+      .port_run   (east_port_run[a]),
       .scan_en    (scan_en),
       .flush      (flush),
       .request    (dn_request[8*a +: 8]),
@@ -247,7 +262,8 @@ module tdr_tile #(
       .REMAP_REACH (REMAP_REACH)
     ) u_up_array (
       .clk            (clk),
-      .reset          (reset),
+      .reset          (east_reset[a]),
+      .port_run       (east_port_run[a]),
       .scan_en        (scan_en),
       .enable         (enable),
       .enable_falling (enable_falling),
@@ -307,7 +323,8 @@ module tdr_tile #(
   for (genvar p = 0; p < 8; p++) begin : g_rd
     tdr_rd_port u_rd_port (
       .clk        (clk),
-      .reset      (reset),
+      .reset      (west_reset[p/2]),
+      .port_run   (west_port_run[p/2]),
       .scan_en    (scan_en),
       .flush      (flush),
       .dbi_enable (dbi_rd_enable[p]),

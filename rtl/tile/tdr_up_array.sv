@@ -8,6 +8,7 @@ module tdr_up_array #(
 ) (
   input  logic            clk,
   input  logic            reset,
+  input  logic            port_run,
   input  logic            scan_en,
   input  logic            enable,
   input  logic            enable_falling,
@@ -50,7 +51,7 @@ module tdr_up_array #(
   logic       r1_in_ready_next;
 
   // Port framing
-  assign tsv_ready  = port_ready & ~reset;
+  assign tsv_ready  = port_ready & port_run;
   assign handshake  = tsv_valid & tsv_ready;
   assign word_start = handshake & (port_count == 2'd0);
 
@@ -90,6 +91,7 @@ module tdr_up_array #(
     .scan_en       (scan_en),
     .flush         (flush),
     .fill          (1'b0),
+    .fill_select   (1'b0),
     .in_valid      (handshake),
     .in_ready      (r1_in_ready),
     .in_ready_next (r1_in_ready_next),
@@ -182,6 +184,7 @@ module tdr_up_array #(
     .scan_en       (scan_en),
     .flush         (flush),
     .fill          (1'b0),
+    .fill_select   (1'b0),
     .in_valid      (r1_valid),
     .in_ready      (r2_ready),
     .in_ready_next (),

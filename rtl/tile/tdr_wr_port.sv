@@ -2,10 +2,13 @@
 // W1 is the port register. The port frames beats by its own count and, once
 // enable is low, opens only inside a word. W2 decodes DBI, looks up the array
 // for the word from the bank group of beat 0 and numbers the word, then holds
-// the beat as a request to the array arbiters.
+// the beat in a two-entry queue whose request to the array arbiters is
+// registered. The queue loads whenever it has room, so a grant reaches only its
+// pointers and the request register, never a clock-gate enable.
 module tdr_wr_port (
   input  logic        clk,
   input  logic        reset,
+  input  logic        port_run,
   input  logic        scan_en,
   input  logic        enable,
   input  logic        flush,
@@ -19,12 +22,12 @@ module tdr_wr_port (
   input  logic [7:0]  phy_ecc,
   input  logic [1:0]  phy_bg,
 
-  output logic        out_valid,
+  output logic [3:0]  out_request,
   input  logic        out_ready,
-  output logic [3:0]  out_target,
   output logic [71:0] out_lanes,
   output logic [1:0]  out_beat,
   output logic [3:0]  out_seq,
+  input  logic [15:0] retired,
 
   output logic        idle,
   output logic [2:0]  drop_count
@@ -50,7 +53,7 @@ module tdr_wr_port (
   logic [1:0]          w1_drops;
 
   // Port framing
-  assign phy_ready = port_ready & ~reset;
+  assign phy_ready = port_ready & port_run;
   assign handshake = phy_valid & phy_ready;
   assign port_count_next = port_count + 2'(handshake);
 
@@ -82,6 +85,7 @@ module tdr_wr_port (
     .scan_en       (scan_en),
     .flush         (flush),
     .fill          (1'b0),
+    .fill_select   (1'b0),
     .in_valid      (w1_in_valid),
     .in_ready      (w1_in_ready),
     .in_ready_next (w1_in_ready_next),
@@ -143,43 +147,131 @@ module tdr_wr_port (
     end
   end
 
-  // W2 request register
+  // W2 queue
   logic [W2_WIDTH-1:0] w2_in_data;
-  logic [W2_WIDTH-1:0] w2_data;
-  logic                w2_empty;
-  logic [1:0]          w2_drops;
+  logic [W2_WIDTH-1:0] entry [2];
+  logic [1:0]          count;
+  logic                write_pointer;
+  logic                read_pointer;
+  logic                pop;
 
   assign w2_in_data = {target, seq, w1_beat, w1_ecc, decoded};
+  assign w1_ready   = count != 2'd2;
+  assign pop        = out_ready;
 
-  tdr_skid #(
-    .WIDTH (W2_WIDTH)
-  ) u_w2 (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .flush         (flush),
-    .fill          (1'b0),
-    .in_valid      (w1_valid),
-    .in_ready      (w1_ready),
-    .in_ready_next (),
-    .in_data       (w2_in_data),
-    .out_valid     (out_valid),
-    .out_ready     (out_ready),
-    .out_data      (w2_data),
-    .empty         (w2_empty),
-    .flush_drops   (w2_drops)
-  );
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      count         <= 2'd0;
+      write_pointer <= 1'b0;
+      read_pointer  <= 1'b0;
+    end else begin
+      count         <= count + 2'(move) - 2'(pop);
+      write_pointer <= write_pointer ^ move;
+      read_pointer  <= read_pointer ^ pop;
+    end
+  end
 
-  assign {out_target, out_seq, out_beat, out_lanes} = w2_data;
+  for (genvar k = 0; k < 2; k++) begin : g_entry
+    logic                entry_clk;
+    logic [W2_WIDTH-1:0] word;
+
+    tdr_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (move && write_pointer == 1'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= w2_in_data;
+    end
+
+    assign entry[k] = word;
+  end
+
+  assert property (@(posedge clk) disable iff (reset) pop |-> count != 2'd0);
+
+  // Queue head and the beat behind it
+  logic [W2_WIDTH-1:0] head;
+  logic [9:0]          behind;
+  logic [3:0]          head_target;
+  logic [3:0]          behind_target;
+  logic [3:0]          behind_seq;
+  logic [1:0]          behind_beat;
+
+  assign head   = entry[read_pointer];
+  assign behind = entry[~read_pointer][81:72];
+
+  assign {head_target, out_seq, out_beat, out_lanes} = head;
+  assign {behind_target, behind_seq, behind_beat} = behind;
+
+  // Words of this PC between W3 and the TSV port
+  // The register clears a cycle late. A word whose last beat left in the
+  // previous cycle is still set in in_flight and is masked by retired.
+  logic [15:0] in_flight;
+  logic [15:0] held;
+  logic [15:0] started;
+
+  assign held    = in_flight & ~retired;
+  assign started = (pop && out_beat == 2'd0) ? 16'd1 << out_seq : 16'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      in_flight <= '0;
+    end else begin
+      in_flight <= held | started;
+    end
+  end
+
+  // Request for the next cycle
+  // A beat 0 waits while the PC's word with the same seq, 16 words older, is
+  // held. The next head is one of three beats, picked by the late pop last. A
+  // word that leaves the tile in this cycle is known only next cycle, so the
+  // wait is registered apart and cleared then by retired.
+  logic [3:0] target_next;
+  logic [3:0] target_stay;
+  logic [3:0] target_moved;
+  logic       waits_stay;
+  logic       waits_moved;
+  logic       waits_in;
+  logic [3:0] request;
+  logic       waiting;
+
+  assign waits_stay  = out_beat == 2'd0 && held[out_seq];
+  assign waits_moved = behind_beat == 2'd0 && held[behind_seq];
+  assign waits_in    = w1_beat == 2'd0 && held[seq];
+
+  assign target_stay  = (count != 2'd0) ? head_target : (move ? target : 4'd0);
+  assign target_moved = (count == 2'd2) ? behind_target : (move ? target : 4'd0);
+  assign target_next  = pop ? target_moved : target_stay;
+
+  always_ff @(posedge clk) begin
+    if (reset || flush) begin
+      request <= 4'd0;
+      waiting <= 1'b0;
+    end else begin
+      request <= target_next;
+      if (pop) begin
+        waiting <= (count == 2'd2) ? waits_moved : waits_in;
+      end else begin
+        waiting <= (count != 2'd0) ? waits_stay : waits_in;
+      end
+    end
+  end
+
+  assign out_request = request & ~{4{waiting & ~retired[out_seq]}};
+
+  assert property (@(posedge clk) disable iff (reset)
+    out_request == ({4{count != 2'd0 && !(out_beat == 2'd0 && held[out_seq])}} & head_target));
 
   // Drain and drop accounting
-  assign idle = w1_empty & w2_empty & (port_count == 2'd0);
+  assign idle = w1_empty & (count == 2'd0) & (port_count == 2'd0);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       drop_count <= 3'd0;
     end else begin
-      drop_count <= 3'(w1_drops) + 3'(w2_drops) + 3'(handshake & discard);
+      drop_count <= 3'(w1_drops) + (flush ? 3'(count) : 3'd0) + 3'(handshake & discard);
     end
   end
 
