@@ -1,4 +1,4 @@
-include = "signoff/tdr_top.limits.toml"
+include = ["signoff/tdr_top.limits.toml", "flow/top/power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -14,6 +14,24 @@ sdc = ["constraints/tdr_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/tdr_top_shift.sdc"]
+
+# Scan ports in func carry no traffic; they keep the test-bus budget so their paths stay bounded
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+# Shift mode at 100 MHz: every data and scan port gets a fifth of the period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
 
 [[macro]]
 name = "tdr_tile"

@@ -1,0 +1,202 @@
+# tdr_top pins, placed from the tile pins that they serve
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set die_width [$die dx]
+set die_height [$die dy]
+
+# Tiles and the spine
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend tiles $inst
+    }
+}
+set spine_x0 0
+set spine_x1 $die_width
+foreach inst $tiles {
+    set box [$inst getBBox]
+    if {[$box xMin] < $die_width / 2} {
+        set spine_x0 [expr {max($spine_x0, [$box xMax])}]
+    } else {
+        set spine_x1 [expr {min($spine_x1, [$box xMin])}]
+    }
+}
+
+proc tile_row {inst} {
+    set rows [lsort -integer -unique [lmap i $::tiles { [$i getBBox] yMin }]]
+    lsearch $rows [[$inst getBBox] yMin]
+}
+
+proc pin_layer {iterm} {
+    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    [$shape getTechLayer] getName
+}
+
+# Sort every port
+# west, east: straight out of the tile beside the die edge, at the tile pin's height and layer.
+# south, north: test-bus ports in front of the tile pins. spine_south, spine_north: the spine-facing
+# tile edges, in an order that lets the wires leave without crossing. misc: the spine's own ports.
+set groups {west {} east {} south {} north {} spine_south {} spine_north {} misc {}}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set served {}
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend served $iterm
+        }
+    }
+    if {[llength $served] != 1 || ![string match {phy_*} $name] && ![string match {tsv_*} $name]
+            && ![string match {tbus_*} $name]} {
+        dict lappend groups misc [list $bterm]
+        continue
+    }
+    set iterm [lindex $served 0]
+    set inst [$iterm getInst]
+    set tile_box [$inst getBBox]
+    set pin_box [$iterm getBBox]
+    set layer [pin_layer $iterm]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set west_tile [expr {[$tile_box xMin] < $die_width / 2}]
+    set row [tile_row $inst]
+    set on_west [expr {[$pin_box xMin] == [$tile_box xMin]}]
+    set on_east [expr {[$pin_box xMax] == [$tile_box xMax]}]
+    set on_south [expr {[$pin_box yMin] == [$tile_box yMin]}]
+    set on_north [expr {[$pin_box yMax] == [$tile_box yMax]}]
+    if {[string match {tbus_*} $name]} {
+        if {$on_south && $row == 0} {
+            dict lappend groups south [list $bterm $layer $x]
+        } elseif {$on_north && $row == 3} {
+            dict lappend groups north [list $bterm $layer $x]
+        } else {
+            error "pins: $name reaches [$inst getName] at no outer edge"
+        }
+    } elseif {$west_tile && $on_west} {
+        dict lappend groups west [list $bterm $layer $y]
+    } elseif {!$west_tile && $on_east} {
+        dict lappend groups east [list $bterm $layer $y]
+    } elseif {($west_tile && $on_east) || (!$west_tile && $on_west)} {
+        # South end, west to east: tile 0 and tile 1 rising, then tile 5 and tile 4 falling.
+        # North end: tile 3 and tile 2 falling, then tile 6 and tile 7 rising.
+        set south [expr {$row < 2}]
+        set near [expr {$south ? $row == 0 : $row == 3}]
+        if {$west_tile} {
+            set rank [expr {($near ? 0 : 1) * 10000000000 + ($south ? $y : $die_height - $y)}]
+        } else {
+            set rank [expr {(($near ? 3 : 2)) * 10000000000 + ($south ? $die_height - $y : $y)}]
+        }
+        dict lappend groups [expr {$south ? "spine_south" : "spine_north"}] [list $bterm $rank]
+    } else {
+        error "pins: $name reaches [$inst getName] at no side edge"
+    }
+}
+foreach group [dict keys $groups] {
+    puts "pins: [llength [dict get $groups $group]] $group"
+}
+
+# Free tracks across the spine ends
+# Tracks of M3, M5 and M7 that no supply strap blocks at the die edge.
+proc free_tracks {at_y} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set slots {}
+    foreach name {M3 M5 M7} {
+        set layer [$tech findLayer $name]
+        set keep [expr {[$layer getSpacing] + [$layer getWidth]}]
+        set blocked {}
+        foreach net_name {VDD VSS} {
+            foreach swire [[$block findNet $net_name] getSWires] {
+                foreach wire [$swire getWires] {
+                    if {[$wire isVia] || [$wire getTechLayer] ne $layer} continue
+                    if {[$wire yMin] > $at_y + [dbu 1.0] || [$wire yMax] < $at_y - [dbu 1.0]} continue
+                    lappend blocked [list [expr {[$wire xMin] - $keep}] [expr {[$wire xMax] + $keep}]]
+                }
+            }
+        }
+        set margin [dbu 1.0]
+        foreach x [[$block findTrackGrid $layer] getGridX] {
+            if {$x < $::spine_x0 + $margin || $x > $::spine_x1 - $margin} continue
+            set free 1
+            foreach span $blocked {
+                if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} {
+                lappend slots [list $x $name]
+            }
+        }
+    }
+    lsort -integer -index 0 $slots
+}
+
+proc place_spread {ports slots at_y} {
+    if {[llength $ports] > [llength $slots]} {
+        error "pins: [llength $ports] ports for [llength $slots] free tracks"
+    }
+    set step [expr {double([llength $slots]) / [llength $ports]}]
+    set index 0
+    foreach bterm $ports {
+        lassign [lindex $slots [expr {int($index * $step)}]] x layer
+        place_pin -pin_name [$bterm getName] -layer $layer -location [list [microns $x] [microns $at_y]] \
+            -force_to_die_boundary
+        incr index
+    }
+}
+
+# Side edges
+foreach entry [dict get $groups west] {
+    lassign $entry bterm layer y
+    place_pin -pin_name [$bterm getName] -layer $layer -location [list 0 [microns $y]] -force_to_die_boundary
+}
+foreach entry [dict get $groups east] {
+    lassign $entry bterm layer y
+    place_pin -pin_name [$bterm getName] -layer $layer -location [list [microns $die_width] [microns $y]] \
+        -force_to_die_boundary
+}
+
+# Test bus
+foreach entry [dict get $groups south] {
+    lassign $entry bterm layer x
+    place_pin -pin_name [$bterm getName] -layer $layer -location [list [microns $x] 0] -force_to_die_boundary
+}
+foreach entry [dict get $groups north] {
+    lassign $entry bterm layer x
+    place_pin -pin_name [$bterm getName] -layer $layer -location [list [microns $x] [microns $die_height]] \
+        -force_to_die_boundary
+}
+
+# Spine ends
+# The spine's own ports (AXI, clocks, resets, test and scan) sit in the middle of the south end,
+# between the west column's wires and the east column's.
+set south [lsort -integer -index 1 [dict get $groups spine_south]]
+set north [lsort -integer -index 1 [dict get $groups spine_north]]
+set south_west {}
+set south_east {}
+foreach entry $south {
+    lassign $entry bterm rank
+    if {$rank < 20000000000} {
+        lappend south_west $bterm
+    } else {
+        lappend south_east $bterm
+    }
+}
+set misc [lmap entry [lsort -dictionary -index 0 [lmap entry [dict get $groups misc] {
+    list [[lindex $entry 0] getName] [lindex $entry 0] }]] { lindex $entry 1 }]
+place_spread [concat $south_west $misc $south_east] [free_tracks 0] 0
+place_spread [lmap entry $north { lindex $entry 0 }] [free_tracks $die_height] $die_height
+
+set unplaced 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE" && [[$bterm getNet] getSigType] ni {POWER GROUND}} {
+        incr unplaced
+    }
+}
+if {$unplaced} {
+    error "pins: $unplaced ports left unplaced"
+}
