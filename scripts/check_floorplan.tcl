@@ -1,4 +1,4 @@
-# Tile floorplan and scan targets, held against a DEF of the floorplan or of the placed tile
+# Tile floorplan, supply and scan targets, held against a DEF of the floorplan or of the placed tile
 
 set platform $::env(FLOW_HOME)/platforms/asap7/lef
 read_lef $platform/asap7_tech_1x_201209.lef
@@ -55,6 +55,21 @@ if {$plain} { fail "$plain plain flip-flops, where scan flip-flops belong" }
 set share [expr {100.0 * $slvt / $counted}]
 puts [format "SLVT %d of %d cells, %.1f%%" $slvt $counted $share]
 if {$share > 28.0} { fail [format "SLVT share %.1f%% is over 28%%" $share] }
+
+# Supply pins of every cell, taps included
+set open_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr open_pins
+      if {$open_pins <= 10} { puts "Unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]" }
+    }
+  }
+}
+if {$open_pins} { fail "$open_pins supply pins are not on a supply net of their kind" }
 
 # Pin sides and layers
 proc pin_box {bterm} {
@@ -207,7 +222,7 @@ proc through_buffers {net} {
   }
   return $found
 }
-if {$stage eq "placed"} {
+if {$stage eq "place"} {
   set on_chain {}
   set chains 0
   for {set chain 0} {$chain < 16} {incr chain} {

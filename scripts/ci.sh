@@ -36,11 +36,8 @@ else
   echo "FAIL  top_function, last lines:"; tail -n 25 "$out/top_function.log" | sed 's/^/    /'
 fi
 
-# Tile layout through global placement, its checks and equivalence
+# Tile layout through global placement, its checks, equivalence and early sign-off
 step tile_place make tile-ci
-step tile_floorplan_check make tile-floorplan-check
-step tile_equivalence make tile-equivalence
-step tile_early signoff run signoff/tdr_tile.toml --early build/tile/place/tdr_tile.def --out "$out/tile_early"
 
 # Top constraints on its synthesized netlist
 step top_synth make top-synth

@@ -3,7 +3,7 @@
 TILE_BUILD := $(BUILD)/tile
 TILE_DESIGN ?= designs/tdr_tile.json
 TILE_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(TILE_DESIGN)'))['files']))")
-TILE_THREADS := 6
+TILE_THREADS := 8
 TILE_SDC := constraints/tdr_tile_func.sdc
 TILE_SIGNOFF ?= signoff/tdr_tile.toml
 
@@ -43,7 +43,7 @@ $(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST)
 $(TILE_RESULTS)/1_synth.odb: $(TILE_RESULTS)/1_2_yosys.v
 	$(TILE_FLOW) do-1_synth
 
-$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb flow/tile/pins.tcl flow/tile/floorplan.tcl flow/tile/scan_swap.tcl flow/tile/pdn.tcl
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb flow/tile/config.mk flow/tile/pins.tcl flow/tile/floorplan.tcl flow/tile/scan_swap.tcl flow/tile/pdn.tcl
 	$(TILE_FLOW) do-floorplan
 
 $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb flow/tile/scan_stitch.tcl flow/tile/place.tcl
@@ -58,59 +58,78 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb
 $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 	$(TILE_FLOW) do-finish
 
-# Hand-off files at fixed places
-$(TILE_BUILD)/floorplan.def: $(TILE_RESULTS)/2_floorplan.odb flow/tile/export.tcl
-	TILE_ODB=$< TILE_DEF=$@ $(call layout_script,flow/tile/export.tcl,$@.log,$(TILE_THREADS))
+# Floorplan and placement as DEF, with the placed netlists for the equivalence check
+TILE_FLOORPLAN := $(TILE_BUILD)/floorplan
+TILE_PLACED := $(TILE_BUILD)/place
 
-$(TILE_BUILD)/placed.def: $(TILE_RESULTS)/3_place.odb flow/tile/export.tcl
-	TILE_ODB=$< TILE_DEF=$@ TILE_VERILOG=$(TILE_BUILD)/placed.v \
-	  $(call layout_script,flow/tile/export.tcl,$@.log,$(TILE_THREADS))
+$(TILE_FLOORPLAN)/tdr_tile.def: $(TILE_RESULTS)/2_floorplan.odb flow/tile/export.tcl
+	mkdir -p $(TILE_FLOORPLAN)
+	TILE_ODB=$< TILE_DEF=$@ $(call layout_script,flow/tile/export.tcl,$(TILE_FLOORPLAN)/export.log,$(TILE_THREADS))
 
-# Constraint and supply checks on the placed tile, in both modes
-$(TILE_BUILD)/placed.checked: $(TILE_RESULTS)/3_place.odb flow/tile/check_placed.tcl constraints/tdr_tile_func.sdc constraints/tdr_tile_shift.sdc
+$(TILE_PLACED)/tdr_tile.def: $(TILE_RESULTS)/3_place.odb flow/tile/export.tcl
+	mkdir -p $(TILE_PLACED)
+	TILE_ODB=$< TILE_DEF=$@ TILE_VERILOG=$(TILE_PLACED)/tdr_tile.v \
+	  $(call layout_script,flow/tile/export.tcl,$(TILE_PLACED)/export.log,$(TILE_THREADS))
+
+# Placement picture, drawn by OpenROAD as the router draws none
+TILE_PICTURE_WIDTH ?= 900
+$(TILE_PLACED)/tdr_tile.png: $(TILE_PLACED)/tdr_tile.def flow/tile/picture.tcl
+	QT_QPA_PLATFORM=offscreen TILE_PICTURE_DEF=$< TILE_PICTURE=$@ TILE_PICTURE_WIDTH=$(TILE_PICTURE_WIDTH) \
+	  openroad -no_init -no_splash -threads $(TILE_THREADS) -exit flow/tile/picture.tcl > $(TILE_PLACED)/picture.log 2>&1
+	test -s $@
+
+# Constraints, supplies and worst paths of the placed tile, in both modes
+$(TILE_PLACED)/checked: $(TILE_RESULTS)/3_place.odb flow/tile/check_placed.tcl constraints/tdr_tile_func.sdc constraints/tdr_tile_shift.sdc
+	mkdir -p $(TILE_PLACED)
 	for mode in func shift; do \
-	  TILE_ODB=$< TILE_LIBS="$(TILE_LIBS)" TILE_CHECK_SDC=constraints/tdr_tile_$$mode.sdc TILE_REPORT=$(TILE_BUILD)/placed_$$mode.rpt \
-	    $(call layout_script,flow/tile/check_placed.tcl,$(TILE_BUILD)/check_placed_$$mode.log,$(TILE_THREADS)) || exit 1; \
-	  $(call layout_log_constraints,$(TILE_BUILD)/check_placed_$$mode.log) || exit 1; \
+	  TILE_ODB=$< TILE_LIBS="$(TILE_LIBS)" TILE_CHECK_SDC=constraints/tdr_tile_$$mode.sdc TILE_REPORT=$(TILE_PLACED)/timing_$$mode.rpt \
+	    $(call layout_script,flow/tile/check_placed.tcl,$(TILE_PLACED)/check_$$mode.log,$(TILE_THREADS)) || exit 1; \
+	  $(call layout_log_constraints,$(TILE_PLACED)/check_$$mode.log) || exit 1; \
 	done
 	touch $@
 
 # Equivalence of the placed netlist with the RTL, scan shift held off and scan outputs left out
 TILE_EQUIV := $(TILE_BUILD)/equivalence
-$(TILE_EQUIV)/passed: $(TILE_BUILD)/placed.def $(TILE_NETLIST)
+$(TILE_EQUIV)/passed: $(TILE_PLACED)/tdr_tile.def $(TILE_NETLIST)
 	rm -rf $(TILE_EQUIV)
 	mkdir -p $(TILE_EQUIV)/inputs
 	$(call equivalence_reference,tdr_tile,$(TILE_EQUIV)/inputs/reference.v,$(TILE_LIBS),scan_out,$(TILE_FILES))
-	cp $(TILE_BUILD)/placed_noscan.v $(TILE_EQUIV)/inputs/netlist.v
+	cp $(TILE_PLACED)/tdr_tile_noscan.v $(TILE_EQUIV)/inputs/netlist.v
 	cp -r $(TILE_SYNTH)/stages $(TILE_EQUIV)/inputs/stages
 	$(call equivalence_job,tdr_tile,inputs/reference.v,inputs/netlist.v,$(TILE_LIBS),inputs/stages,scan_en: 0,1200,$(TILE_EQUIV)/job.yaml)
 	$(call equivalence_check,$(TILE_EQUIV),job.yaml)
 	touch $@
 
 # Sign-off's early checks on the placed DEF
-$(TILE_BUILD)/early.passed: $(TILE_BUILD)/placed.def constraints/tdr_tile_func.sdc constraints/tdr_tile_shift.sdc
-	signoff run $(TILE_SIGNOFF) --early $(TILE_BUILD)/placed.def > $(TILE_BUILD)/early.log 2>&1
+TILE_EARLY := $(TILE_BUILD)/early
+$(TILE_EARLY)/passed: $(TILE_PLACED)/tdr_tile.def $(TILE_SIGNOFF) constraints/tdr_tile_func.sdc constraints/tdr_tile_shift.sdc
+	signoff run $(TILE_SIGNOFF) --early $< --out $(TILE_EARLY) -j $(TILE_THREADS) > $(TILE_BUILD)/early.log 2>&1
 	touch $@
 
-# Floorplan, pin and scan targets held against the floorplan and placed DEFs and the flow's layers
-$(TILE_BUILD)/floorplan.checked: $(TILE_BUILD)/floorplan.def $(TILE_BUILD)/placed.def scripts/check_floorplan.tcl
-	for stage in floorplan placed; do \
-	  TILE_CHECK_DEF=$(TILE_BUILD)/$$stage.def TILE_CHECK_STAGE=$$stage MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 \
-	    openroad -no_init -no_splash -threads $(TILE_THREADS) -exit scripts/check_floorplan.tcl \
-	    > $(TILE_BUILD)/check_floorplan_$$stage.log 2>&1 || exit 1; \
+# Floorplan, pin, supply and scan targets held against both DEFs and the flow's own layer settings
+TILE_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER,$(name)=$(shell sed -n 's/^export $(name) = //p' flow/tile/config.mk))
+$(TILE_BUILD)/floorplan.checked: $(TILE_FLOORPLAN)/tdr_tile.def $(TILE_PLACED)/tdr_tile.def scripts/check_floorplan.tcl flow/tile/config.mk
+	for stage in floorplan place; do \
+	  TILE_CHECK_DEF=$(TILE_BUILD)/$$stage/tdr_tile.def TILE_CHECK_STAGE=$$stage $(TILE_LAYERS) \
+	    $(call layout_script,scripts/check_floorplan.tcl,$(TILE_BUILD)/$$stage/check_floorplan.log,$(TILE_THREADS)) || exit 1; \
 	done
 	touch $@
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-ci tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-picture tile-cts tile-route tile-final tile-ci tile-clean
+.PHONY: tile-floorplan-check tile-equivalence tile-early
 tile-synth: $(TILE_NETLIST)
-tile-floorplan: $(TILE_BUILD)/floorplan.def
-tile-place: $(TILE_BUILD)/placed.def
+tile-floorplan: $(TILE_FLOORPLAN)/tdr_tile.def
+tile-place: $(TILE_PLACED)/tdr_tile.def
+tile-picture: $(TILE_PLACED)/tdr_tile.png
 tile-cts: $(TILE_RESULTS)/4_cts.odb
 tile-route: $(TILE_RESULTS)/5_route.odb
 tile-final: $(TILE_RESULTS)/6_final.odb
-tile-ci: $(TILE_BUILD)/placed.checked $(TILE_EQUIV)/passed $(TILE_BUILD)/early.passed $(TILE_BUILD)/floorplan.checked
+tile-floorplan-check: $(TILE_BUILD)/floorplan.checked
+tile-equivalence: $(TILE_EQUIV)/passed
+tile-early: $(TILE_EARLY)/passed
+tile-ci: $(TILE_PLACED)/checked tile-equivalence tile-early tile-floorplan-check
 
 tile-clean:
 	rm -rf $(TILE_BUILD)/synth $(TILE_BUILD)/results $(TILE_BUILD)/logs $(TILE_BUILD)/reports $(TILE_BUILD)/objects
-	rm -f $(TILE_BUILD)/*.def $(TILE_BUILD)/*.v $(TILE_BUILD)/*.log $(TILE_BUILD)/*.checked $(TILE_BUILD)/*.passed
-	rm -rf $(TILE_EQUIV)
+	rm -rf $(TILE_FLOORPLAN) $(TILE_PLACED) $(TILE_EQUIV) $(TILE_EARLY)
+	rm -f $(TILE_BUILD)/*.log $(TILE_BUILD)/*.checked
