@@ -16,5 +16,13 @@ ci:
 -include flow/top/top.mk
 -include scripts/scripts.mk
 
+# Every level from a clean checkout to GDS, then the sign-off command and the project's own checks
+signoff:
+	$(MAKE) tile-final tile-views
+	signoff run signoff/tdr_tile.toml -j 8
+	$(MAKE) top-final
+	signoff run signoff/tdr_top.toml -j 8
+	$(MAKE) check-scripts
+
 clean:
 	rm -rf $(BUILD)/*
