@@ -6,17 +6,14 @@ TOOLS_TOP_MK = 1
 TOP_SYNTH_TOOL = gatesyn
 TOP_LAYOUT_TOOL = laypnr
 
-# Synthesis of the spine with the tiles as library cells from their Liberty view. The tile's view
-# goes last, because the first Liberty file sets the units.
+# Synthesis of the spine, the tiles black boxes from their RTL ports; registers kept by name, equal
+# ones too, so the reset pipeline's per-tile stages and every synchronizer stage survive.
 define top_synthesis
+	rm -rf $(@D)
 	mkdir -p $(@D)
-	$(TOP_SYNTH_TOOL) --top tdr_top \
-	    $(foreach lib,$(TOP_SLOW_LIBS),--lib $(lib)) --lib $(TOP_TILE_SLOW_LIB) \
-	    --lef $(TOP_TECH_LEF) --lef $(TOP_CELL_LEF) --lef $(TOP_TILE_LEF) \
-	    --sdc $(TOP_SDC) --sdc-dir /opt/signoff \
-	    --same-polarity --registers keep --threads $(TOP_THREADS) \
-	    --stat $(@D)/cells.rpt -o $@ $(TOP_RTL) > $(@D)/synth.log 2>&1 \
-	    || { tail -30 $(@D)/synth.log; exit 1; }
+	$(TOP_SYNTH_TOOL) --run-record $(@D)/run.json tools/synth_top.tcl tdr_top $(@D) $(TOP_SDC) \
+	    $(TOP_THREADS) "$(TOP_SLOW_LIBS)" "$(TOP_SYNTH_DONT_USE)" "$(TOP_BLOCKS)" $(TOP_RTL) \
+	    > $(@D).log 2>&1 || { tail -30 $(@D).log; exit 1; }
 endef
 
 # One layout stage: $(call top_layout,SCRIPT,LOG)
