@@ -79,15 +79,21 @@ set_output_delay -clock clk_axi_out -max 890 $axi_outputs
 set_output_delay -clock clk_axi_out -min 0 $axi_outputs
 
 # Scan ports
-# They carry nothing while scan_en is low, and get the test bus's budget so that the flow keeps
-# their wires short.
-set_input_delay {*}$outside -max 445 [get_ports scan_in*]
+# They carry nothing while scan_en is low. The chains through tiles 3 and 7 leave at the north
+# and run about 570 um down the spine to their ports, so func gives them a short outside budget
+# that only keeps each path bounded; shift mode times them at its own period.
+set_input_delay {*}$outside -max 100 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 445 [get_ports scan_out*]
+set_output_delay {*}$outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 if {![info exists ::env(SIGNOFF_MODE)]} {
     set_input_delay {*}$outside -max 445 [get_ports scan_en]
     set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+    # The layout flow alone leaves scan_en free, and only for the hold of the shift paths. Its own
+    # setup is not a func-mode path, because it is static here; the shift mode times it at 10 ns.
+    # Without this the flow rebuffers its whole tree against one core cycle.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Asynchronous resets

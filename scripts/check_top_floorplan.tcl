@@ -123,6 +123,25 @@ proc expected {name} {
     return [expr {$k % 4 < 2 ? [list spine_south $k] : [list spine_north $k]}]
 }
 
+# Pins that a port net reaches, also through the port's own buffer once the layout has placed one
+proc port_reach {net} {
+    set reached {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            foreach other [$inst getITerms] {
+                set other_net [$other getNet]
+                if {$other_net ne "NULL" && $other_net ne $net && [$other_net getSigType] ni {POWER GROUND}} {
+                    lappend reached {*}[$other_net getITerms]
+                }
+            }
+        } else {
+            lappend reached $iterm
+        }
+    }
+    return $reached
+}
+
 set counts {}
 foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
@@ -154,7 +173,7 @@ foreach bterm [$block getBTerms] {
         south - north {
             set on_edge [expr {$side eq "south" ? $y0 == [$die yMin] : $y1 == [$die yMax]}]
             set target ""
-            foreach iterm [[$bterm getNet] getITerms] {
+            foreach iterm [port_reach [$bterm getNet]] {
                 if {[$iterm getInst] eq [lindex $tiles $k]} {
                     set target [$iterm getBBox]
                 }

@@ -15,12 +15,13 @@ sdc = ["constraints/tdr_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/tdr_top_shift.sdc"]
 
-# Scan ports in func carry no traffic; they keep the test-bus budget so their paths stay bounded
+# Scan ports carry no traffic in func, and the chains through tiles 3 and 7 reach the south edge
+# over about 570 um of spine, so func gives them only a short bound to keep every path constrained
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.445]
-output_ns = [0.0, 0.445]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 

@@ -18,14 +18,20 @@ export TOP_TYPICAL_LIBS = $(subst _SS_,_TT_,$(TOP_SLOW_LIBS))
 export TOP_FAST_LIBS = $(subst _SS_,_FF_,$(TOP_SLOW_LIBS))
 
 # Tile abstract, from the tile flow
-export TOP_TILE_LEF ?= $(CURDIR)/$(BUILD)/tile/views/tdr_tile.lef
-export TOP_TILE_SLOW_LIB ?= $(CURDIR)/$(BUILD)/tile/views/tdr_tile_slow.lib
-export TOP_TILE_TYPICAL_LIB ?= $(CURDIR)/$(BUILD)/tile/views/tdr_tile_typical.lib
-export TOP_TILE_FAST_LIB ?= $(CURDIR)/$(BUILD)/tile/views/tdr_tile_fast.lib
+TOP_TILE_VIEWS ?= $(CURDIR)/$(BUILD)/tile/views
+export TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/tdr_tile.lef
+export TOP_TILE_SLOW_LIB ?= $(TOP_TILE_VIEWS)/tdr_tile_slow.lib
+export TOP_TILE_TYPICAL_LIB ?= $(TOP_TILE_VIEWS)/tdr_tile_typical.lib
+export TOP_TILE_FAST_LIB ?= $(TOP_TILE_VIEWS)/tdr_tile_fast.lib
 
 # Synthesis
+# The tiles are black boxes here, so the top synthesizes without the tile flow. Every plain
+# flip-flop must have a scan twin, as in the tile.
 export TOP_NETLIST ?= $(TOP_BUILD)/synth/tdr_top.v
 export TOP_SDC = $(CURDIR)/constraints/tdr_top_func.sdc
+export TOP_SHIFT_SDC = $(CURDIR)/constraints/tdr_top_shift.sdc
+TOP_BLOCKS = tdr_tile
+TOP_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
 
 # Floorplan
 # The spine carries every wire of the spine-facing tile edges (1,328 PHY and 728 TSV pins a row of
@@ -37,6 +43,11 @@ export TOP_EDGE_STRIP_UM = 9
 export TOP_END_STRIP_UM = 20
 export TOP_ROWS_HALO_UM = 1.0
 export TOP_TAP_DISTANCE_UM = 25
+
+# Placement
+# The layout may add no plain flip-flop without a scan twin, and no clock gate.
+export TOP_FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+export TOP_PLACE_DENSITY = 0.55
 
 # Power grid and bumps
 export TOP_BUMP_PITCH_UM = 50

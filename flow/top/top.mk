@@ -5,16 +5,16 @@ include $(CURDIR)/flow/top/config.mk
 
 export TOP_FLOW
 export TOP_RESULTS = $(CURDIR)/$(TOP_BUILD)/results
-TOP_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
+TOP_RTL = $(wildcard rtl/common/*.sv) rtl/tile/tdr_tile.sv $(wildcard rtl/top/*.sv)
 
-.PHONY: top top-synth top-floorplan top-ir-grid top-sources top-check-floorplan
+.PHONY: top top-ci top-synth top-floorplan top-place top-picture top-early top-ir-grid top-sources top-check-floorplan
 
 # Floorplan, grid-only drop and floorplan check
 top: top-ir-grid top-check-floorplan
 
 # Synthesis
 top-synth: $(TOP_BUILD)/synth/tdr_top.v
-$(TOP_BUILD)/synth/tdr_top.v: $(TOP_RTL) $(TOP_SDC) $(TOP_TILE_SLOW_LIB)
+$(TOP_BUILD)/synth/tdr_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl tools/top.mk
 	$(top_synthesis)
 
 # Floorplan, power grid and pins
@@ -22,6 +22,34 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_SDC) flow/top/floorplan.tcl \
         flow/top/pdn.tcl flow/top/pins.tcl flow/top/libraries.tcl flow/top/config.mk
 	$(call top_layout,floorplan.tcl,2_floorplan)
+
+# Spine placement, port buffers, scan chains and repair
+top-place: $(TOP_RESULTS)/3_place.odb
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/top/place.tcl flow/top/scan_swap.tcl \
+        flow/top/scan_stitch.tcl flow/top/config.mk
+	$(call top_layout,place.tcl,3_place)
+
+# Placement picture
+TOP_PICTURE_WIDTH ?= 1000
+top-picture: $(TOP_BUILD)/pictures/placed.png
+$(TOP_BUILD)/pictures/placed.png: $(TOP_RESULTS)/3_place.odb flow/top/picture.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen TOP_PICTURE_DEF=$(TOP_RESULTS)/3_place.def TOP_PICTURE=$@ \
+	    TOP_PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) openroad -no_init -no_splash -threads 1 -exit flow/top/picture.tcl \
+	    > $(TOP_BUILD)/logs/picture.log 2>&1
+	test -s $@
+
+# Sign-off's early checks on the synthesized netlist; the constraints are held to their limits
+# without the tile flow, so this is what CI runs for the top
+TOP_EARLY ?= $(BUILD)/ci/top_early
+top-early: $(TOP_EARLY)/passed
+$(TOP_EARLY)/passed: $(TOP_NETLIST) signoff/tdr_top.toml signoff/tdr_top.limits.toml $(TOP_SDC) $(TOP_SHIFT_SDC)
+	rm -rf $(TOP_EARLY)
+	signoff run signoff/tdr_top.toml --early $(TOP_NETLIST) --out $(TOP_EARLY) -j $(TOP_THREADS) \
+	    > $(TOP_EARLY).log 2>&1; status=$$?; tail -4 $(TOP_EARLY).log; exit $$status
+	touch $@
+
+top-ci: top-synth top-early
 
 # Bump source points for sign-off's [power] table
 top-sources: flow/top/power_sources.toml
