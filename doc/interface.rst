@@ -439,7 +439,12 @@ rest of that word's beats and drops them (counted), and a PHY read port that
 has delivered part of a word completes it with beats of all zeros (data,
 DBI and ECC), also counted.
 
-A flush is the one exception to the valid and ready rule. In the cycle that
+While ``enable`` is 0, a beat 0 that waits at an up port which takes no beat
+0 may change: the far side places it again on its own new lane map during a
+repair. This and the flush below are the only exceptions to the valid and
+ready rule.
+
+A flush is the other exception to the valid and ready rule. In the cycle that
 it takes effect the tile may lower ``tsv_dn_valid`` and ``phy_rd_valid``, or
 replace an offered ``phy_rd_`` beat by the zero beat, without a transfer. The
 far side may withdraw a word that it offers on ``tsv_up_`` when it restarts,
@@ -473,7 +478,12 @@ while the logic behind it is in reset. The host and the far side are reset
 by the same ``rst_n`` and restart at a word boundary.
 
 During a core reset alone ``clk_axi`` keeps running, and the AXI slave
-answers every access with ``SLVERR`` until the core side has left reset.
+answers every access with ``SLVERR`` until the core side has left reset. As
+seen at the AXI port, an access whose address and data handshakes both fall
+between 4 ``clk`` cycles after ``rst_n`` is low and 4 cycles after it is high
+again answers ``SLVERR`` (read data 0); nearer those edges either answer may
+come. An access already in flight when the reset starts answers ``OKAY`` or
+``SLVERR``, at the latest 8 ``clk`` cycles after ``rst_n`` rises.
 During an AXI reset alone the core side runs on; a ring access in flight
 completes on the core side and its response is dropped. While both resets
 are asserted together, the divider's clock gate is held open, so
