@@ -65,8 +65,6 @@ module tdr_dn_array #(
   assign take     = select & request & {8{w3_ready}};
   assign accepted = offered & w3_ready;
 
-  assert property (@(posedge clk) disable iff (reset) $onehot0(select));
-
   // Crossbar
   logic [77:0] chosen;
   logic [2:0]  chosen_pc;
@@ -81,14 +79,23 @@ module tdr_dn_array #(
   end
 
   // Grant state
+  // A closed grant can only be taken by a beat 0, because a PC's later beats
+  // ask only for the array that holds its open grant. So the grant state is
+  // built from the pick and from the granted PC's beat, both of which are
+  // ready before the crossbar select.
   logic [1:0] chosen_beat;
-  logic [7:1] after_select;
+  logic [1:0] granted_beat;
+  logic [7:1] after_pick;
 
   assign chosen_beat = chosen[73:72];
 
   always_comb begin
+    granted_beat = 2'd0;
+    for (int p = 0; p < 8; p++) begin
+      granted_beat = granted_beat | (beats[78*p+72 +: 2] & {2{grant_pc[p]}});
+    end
     for (int p = 1; p < 8; p++) begin
-      after_select[p] = |(select & ((8'd1 << p) - 8'd1));
+      after_pick[p] = |(pick & ((8'd1 << p) - 8'd1));
     end
   end
 
@@ -103,10 +110,10 @@ module tdr_dn_array #(
       after_last <= 7'd0;
     end else if (accepted) begin
       if (!grant_open) begin
-        grant_pc   <= select;
-        after_last <= after_select;
+        grant_pc   <= pick;
+        after_last <= after_pick;
       end
-      grant_open <= (chosen_beat != 2'd3);
+      grant_open <= !grant_open || (granted_beat != 2'd3);
     end
   end
 
@@ -120,21 +127,24 @@ module tdr_dn_array #(
   tdr_skid #(
     .WIDTH (W3_WIDTH)
   ) u_w3 (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .flush         (flush),
-    .fill          (1'b0),
-    .fill_select   (1'b0),
-    .in_valid      (offered),
-    .in_ready      (w3_ready),
-    .in_ready_next (),
-    .in_data       ({chosen_pc, chosen}),
-    .out_valid     (w3_valid),
-    .out_ready     (w4_ready),
-    .out_data      (w3_data),
-    .empty         (w3_empty),
-    .flush_drops   (w3_drops)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .flush          (flush),
+    .fill_taken     (1'b0),
+    .fill_held      (1'b0),
+    .fill_select    (1'b0),
+    .in_valid       (offered),
+    .in_open        (1'b1),
+    .in_ready       (w3_ready),
+    .in_ready_idle  (),
+    .in_ready_offer (),
+    .in_data        ({chosen_pc, chosen}),
+    .out_valid      (w3_valid),
+    .out_ready      (w4_ready),
+    .out_data       (w3_data),
+    .empty          (w3_empty),
+    .flush_drops    (w3_drops)
   );
 
   // Lane remap
@@ -168,21 +178,24 @@ module tdr_dn_array #(
   tdr_skid #(
     .WIDTH (W4_WIDTH)
   ) u_w4 (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .flush         (flush),
-    .fill          (1'b0),
-    .fill_select   (1'b0),
-    .in_valid      (w3_valid),
-    .in_ready      (w4_ready),
-    .in_ready_next (),
-    .in_data       ({w3_tags, remapped}),
-    .out_valid     (w4_valid),
-    .out_ready     (w5_ready),
-    .out_data      (w4_data),
-    .empty         (w4_empty),
-    .flush_drops   (w4_drops)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .flush          (flush),
+    .fill_taken     (1'b0),
+    .fill_held      (1'b0),
+    .fill_select    (1'b0),
+    .in_valid       (w3_valid),
+    .in_open        (1'b1),
+    .in_ready       (w4_ready),
+    .in_ready_idle  (),
+    .in_ready_offer (),
+    .in_data        ({w3_tags, remapped}),
+    .out_valid      (w4_valid),
+    .out_ready      (w5_ready),
+    .out_data       (w4_data),
+    .empty          (w4_empty),
+    .flush_drops    (w4_drops)
   );
 
   // W5 TSV port register
@@ -195,21 +208,24 @@ module tdr_dn_array #(
     .WIDTH       (W4_WIDTH),
     .OUTPUT_PORT (1'b1)
   ) u_w5 (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .flush         (flush),
-    .fill          (1'b0),
-    .fill_select   (1'b0),
-    .in_valid      (w4_valid),
-    .in_ready      (w5_ready),
-    .in_ready_next (),
-    .in_data       (w4_data),
-    .out_valid     (w5_valid),
-    .out_ready     (tsv_ready),
-    .out_data      (w5_data),
-    .empty         (w5_empty),
-    .flush_drops   (w5_drops)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .flush          (flush),
+    .fill_taken     (1'b0),
+    .fill_held      (1'b0),
+    .fill_select    (1'b0),
+    .in_valid       (w4_valid),
+    .in_open        (1'b1),
+    .in_ready       (w5_ready),
+    .in_ready_idle  (),
+    .in_ready_offer (),
+    .in_data        (w4_data),
+    .out_valid      (w5_valid),
+    .out_ready      (tsv_ready),
+    .out_data       (w5_data),
+    .empty          (w5_empty),
+    .flush_drops    (w5_drops)
   );
 
   assign tsv_valid = w5_valid & port_run;
@@ -225,5 +241,33 @@ module tdr_dn_array #(
       drop_count <= 3'(w3_drops) + 3'(w4_drops) + 3'(w5_drops);
     end
   end
+
+`ifndef SYNTHESIS
+  // Checks
+  // They wait for a clock edge with reset high, other than the first edge. The
+  // reset registers start at random values, and only before the first edge
+  // can their copies differ, so from then on a high reset means that the whole
+  // tile is reset. Both flags get their 0 from an initial block.
+  bit clocked;
+  bit reset_seen;
+  bit checking;
+
+  initial begin
+    clocked    = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    clocked <= 1'b1;
+    if (reset && clocked) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen & ~reset;
+
+  assert property (@(posedge clk) checking |-> $onehot0(select));
+  assert property (@(posedge clk) checking && accepted && !grant_open |-> chosen_beat == 2'd0);
+`endif
 
 endmodule

@@ -62,8 +62,6 @@ module tdr_rd_port (
   assign take      = select & available & {4{r3_ready}};
   assign accepted  = offered & r3_ready;
 
-  assert property (@(posedge clk) disable iff (reset) $onehot0(select));
-
   // Crossbar
   logic [71:0] chosen;
   logic [1:0]  chosen_beat;
@@ -104,21 +102,24 @@ module tdr_rd_port (
   tdr_skid #(
     .WIDTH (72)
   ) u_r3 (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .flush         (flush),
-    .fill          (1'b0),
-    .fill_select   (1'b0),
-    .in_valid      (offered),
-    .in_ready      (r3_ready),
-    .in_ready_next (),
-    .in_data       (chosen),
-    .out_valid     (r3_valid),
-    .out_ready     (r4_ready),
-    .out_data      (r3_data),
-    .empty         (r3_empty),
-    .flush_drops   (r3_drops)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .flush          (flush),
+    .fill_taken     (1'b0),
+    .fill_held      (1'b0),
+    .fill_select    (1'b0),
+    .in_valid       (offered),
+    .in_open        (1'b1),
+    .in_ready       (r3_ready),
+    .in_ready_idle  (),
+    .in_ready_offer (),
+    .in_data        (chosen),
+    .out_valid      (r3_valid),
+    .out_ready      (r4_ready),
+    .out_data       (r3_data),
+    .empty          (r3_empty),
+    .flush_drops    (r3_drops)
   );
 
   // DBI encode
@@ -164,43 +165,59 @@ module tdr_rd_port (
   tdr_skid #(
     .WIDTH (R4_WIDTH)
   ) u_r4 (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .flush         (flush),
-    .fill          (1'b0),
-    .fill_select   (1'b0),
-    .in_valid      (r3_valid),
-    .in_ready      (r4_ready),
-    .in_ready_next (),
-    .in_data       ({r3_data[71:64], encoded_dbi, encoded}),
-    .out_valid     (r4_valid),
-    .out_ready     (r5_ready & ~fill_mode),
-    .out_data      (r4_data),
-    .empty         (r4_empty),
-    .flush_drops   (r4_drops)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .flush          (flush),
+    .fill_taken     (1'b0),
+    .fill_held      (1'b0),
+    .fill_select    (1'b0),
+    .in_valid       (r3_valid),
+    .in_open        (1'b1),
+    .in_ready       (r4_ready),
+    .in_ready_idle  (),
+    .in_ready_offer (),
+    .in_data        ({r3_data[71:64], encoded_dbi, encoded}),
+    .out_valid      (r4_valid),
+    .out_ready      (r5_ready & ~fill_mode),
+    .out_data       (r4_data),
+    .empty          (r4_empty),
+    .flush_drops    (r4_drops)
   );
 
   // Port framing and fill
-  logic       r5_valid;
-  logic       delivered;
-  logic [1:0] port_count;
-  logic [1:0] port_count_next;
-  logic       fill_next;
+  // phy_ready arrives late, so each next state here and in R5 is built for both
+  // of its values from registered state, reset included, and phy_ready selects
+  // at the last gate. The halves are kept wires, as in tdr_skid. Inside,
+  // r5_valid stands for phy_valid: port_run is low only while reset is high,
+  // which every next state covers, and the gate that drives the pin then has no
+  // other load.
+  (* keep *) logic [1:0] count_taken;
+  (* keep *) logic [1:0] count_held;
+  (* keep *) logic       fill_mode_taken;
+  (* keep *) logic       fill_mode_held;
+  (* keep *) logic       fill_drop_taken;
 
-  assign phy_valid       = r5_valid & port_run;
-  assign delivered       = phy_valid & phy_ready;
-  assign port_count_next = port_count + 2'(delivered);
-  assign fill_next       = (flush | fill_mode) & (port_count_next != 2'd0);
+  logic       r5_valid;
+  logic [1:0] port_count;
+  logic       fill_taken;
+  logic       fill_held;
+  logic       fill_drop;
+
+  assign phy_valid  = r5_valid & port_run;
+  assign fill_held  = (flush | fill_mode) & (port_count != 2'd0);
+  assign fill_taken = (flush | fill_mode) & (r5_valid ? (port_count != 2'd3) : (port_count != 2'd0));
+
+  assign count_taken     = reset ? 2'd0 : port_count + 2'(r5_valid);
+  assign count_held      = reset ? 2'd0 : port_count;
+  assign fill_mode_taken = ~reset & fill_taken;
+  assign fill_mode_held  = ~reset & fill_held;
+  assign fill_drop_taken = ~reset & fill_mode & r5_valid;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      port_count <= 2'd0;
-      fill_mode  <= 1'b0;
-    end else begin
-      port_count <= port_count_next;
-      fill_mode  <= fill_next;
-    end
+    port_count <= phy_ready ? count_taken : count_held;
+    fill_mode  <= phy_ready ? fill_mode_taken : fill_mode_held;
+    fill_drop  <= phy_ready & fill_drop_taken;
   end
 
   // R5 PHY port register
@@ -215,21 +232,24 @@ module tdr_rd_port (
     .WIDTH       (R4_WIDTH),
     .OUTPUT_PORT (1'b1)
   ) u_r5 (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .flush         (flush & ~fill_mode),
-    .fill          (fill_next),
-    .fill_select   (flush | fill_mode),
-    .in_valid      (r4_valid & ~fill_mode),
-    .in_ready      (r5_ready),
-    .in_ready_next (),
-    .in_data       (r4_data),
-    .out_valid     (r5_valid),
-    .out_ready     (phy_ready),
-    .out_data      (r5_data),
-    .empty         (r5_empty),
-    .flush_drops   (r5_drops)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .flush          (flush & ~fill_mode),
+    .fill_taken     (fill_taken),
+    .fill_held      (fill_held),
+    .fill_select    (flush | fill_mode),
+    .in_valid       (r4_valid & ~fill_mode),
+    .in_open        (1'b1),
+    .in_ready       (r5_ready),
+    .in_ready_idle  (),
+    .in_ready_offer (),
+    .in_data        (r4_data),
+    .out_valid      (r5_valid),
+    .out_ready      (phy_ready),
+    .out_data       (r5_data),
+    .empty          (r5_empty),
+    .flush_drops    (r5_drops)
   );
 
   assign {phy_ecc, phy_dbi, phy_data} = r5_data;
@@ -241,8 +261,35 @@ module tdr_rd_port (
     if (reset) begin
       drop_count <= 3'd0;
     end else begin
-      drop_count <= 3'(r3_drops) + 3'(r4_drops) + 3'(r5_drops) + 3'(fill_mode & delivered);
+      drop_count <= 3'(r3_drops) + 3'(r4_drops) + 3'(r5_drops) + 3'(fill_drop);
     end
   end
+
+`ifndef SYNTHESIS
+  // Checks
+  // They wait for a clock edge with reset high, other than the first edge. The
+  // reset registers start at random values, and only before the first edge
+  // can their copies differ, so from then on a high reset means that the whole
+  // tile is reset. Both flags get their 0 from an initial block.
+  bit clocked;
+  bit reset_seen;
+  bit checking;
+
+  initial begin
+    clocked    = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    clocked <= 1'b1;
+    if (reset && clocked) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen & ~reset;
+
+  assert property (@(posedge clk) checking |-> $onehot0(select));
+`endif
 
 endmodule

@@ -8,11 +8,14 @@ module tdr_skid #(
   input  logic             reset,
   input  logic             scan_en,
   input  logic             flush,
-  input  logic             fill,
+  input  logic             fill_taken,
+  input  logic             fill_held,
   input  logic             fill_select,
   input  logic             in_valid,
+  input  logic             in_open,
   output logic             in_ready,
-  output logic             in_ready_next,
+  output logic             in_ready_idle,
+  output logic             in_ready_offer,
   input  logic [WIDTH-1:0] in_data,
   output logic             out_valid,
   input  logic             out_ready,
@@ -26,41 +29,96 @@ module tdr_skid #(
   logic [WIDTH-1:0] main_data;
   logic [WIDTH-1:0] skid_data;
   logic             push;
-  logic             main_free;
+  logic             fill;
   logic             main_load;
   logic             skid_load;
   logic             main_valid_next;
   logic             skid_valid_next;
   logic             main_clk;
   logic             skid_clk;
-  logic             main_stays;
+  logic             late_drop;
 
   // Handshake
-  assign push      = in_valid & ~skid_valid;
-  assign main_free = ~main_valid | out_ready;
-  assign main_load = fill | (main_free & (skid_valid | push));
-  assign skid_load = push & ~main_free;
+  // Either in_valid or out_ready can arrive late: at a port, or behind an
+  // arbiter. Each next state is built for both values of the late one from
+  // registered state, and the late one selects ahead of the reset gate. At an
+  // output port that is out_ready, elsewhere in_valid. The two
+  // halves are kept wires, so that synthesis does not merge the select back
+  // into them. A beat is pushed when in_valid and in_open are both high and
+  // the skid entry is free.
+  logic load_taken_offer;
+  logic load_taken_idle;
+  logic load_held_offer;
+  logic load_held_idle;
+  logic main_taken_offer;
+  logic main_taken_idle;
+  logic main_held_offer;
+  logic main_held_idle;
+  logic skid_held_offer;
+  logic skid_held_idle;
+  logic skid_fills;
 
-  assign in_ready      = ~skid_valid;
-  assign in_ready_next = ~skid_valid_next;
-  assign out_valid     = main_valid;
-  assign out_data      = main_data;
-  assign empty         = ~main_valid & ~skid_valid;
+  assign push = in_valid & in_open & ~skid_valid;
+  assign fill = out_ready ? fill_taken : fill_held;
 
-  // Occupancy
-  always_comb begin
-    if (fill) begin
-      main_valid_next = 1'b1;
-      skid_valid_next = 1'b0;
-    end else if (flush) begin
-      main_valid_next = 1'b0;
-      skid_valid_next = 1'b0;
-    end else begin
-      main_valid_next = main_free ? (skid_valid | push) : 1'b1;
-      skid_valid_next = skid_valid ? ~main_free : skid_load;
-    end
+  assign load_taken_offer = fill_taken | skid_valid | in_open;
+  assign load_taken_idle  = fill_taken | skid_valid;
+  assign load_held_offer  = fill_held | (~main_valid & (skid_valid | in_open));
+  assign load_held_idle   = fill_held | (~main_valid & skid_valid);
+  assign main_taken_offer = fill_taken | (~flush & (skid_valid | in_open));
+  assign main_taken_idle  = fill_taken | (~flush & skid_valid);
+  assign main_held_offer  = fill_held | (~flush & (main_valid | skid_valid | in_open));
+  assign main_held_idle   = fill_held | (~flush & (main_valid | skid_valid));
+  assign skid_held_offer  = ~fill_held & ~flush & main_valid & (skid_valid | in_open);
+  assign skid_held_idle   = ~fill_held & ~flush & main_valid & skid_valid;
+  assign skid_fills       = in_open & ~skid_valid & main_valid;
+
+  if (OUTPUT_PORT) begin : ready_last
+    (* keep *) logic load_taken;
+    (* keep *) logic load_held;
+    (* keep *) logic main_taken;
+    (* keep *) logic main_held;
+    (* keep *) logic skid_held;
+
+    assign load_taken = in_valid ? load_taken_offer : load_taken_idle;
+    assign load_held  = in_valid ? load_held_offer : load_held_idle;
+    assign main_taken = in_valid ? main_taken_offer : main_taken_idle;
+    assign main_held  = in_valid ? main_held_offer : main_held_idle;
+    assign skid_held  = in_valid ? skid_held_offer : skid_held_idle;
+
+    assign main_load       = out_ready ? load_taken : load_held;
+    assign main_valid_next = out_ready ? main_taken : main_held;
+    assign skid_valid_next = ~out_ready & skid_held;
+  end else begin : valid_last
+    (* keep *) logic load_offer;
+    (* keep *) logic load_idle;
+    (* keep *) logic main_offer;
+    (* keep *) logic main_idle;
+    (* keep *) logic skid_offer;
+    (* keep *) logic skid_idle;
+
+    assign load_offer = out_ready ? load_taken_offer : load_held_offer;
+    assign load_idle  = out_ready ? load_taken_idle : load_held_idle;
+    assign main_offer = out_ready ? main_taken_offer : main_held_offer;
+    assign main_idle  = out_ready ? main_taken_idle : main_held_idle;
+    assign skid_offer = ~out_ready & skid_held_offer;
+    assign skid_idle  = ~out_ready & skid_held_idle;
+
+    assign main_load       = in_valid ? load_offer : load_idle;
+    assign main_valid_next = in_valid ? main_offer : main_idle;
+    assign skid_valid_next = in_valid ? skid_offer : skid_idle;
   end
 
+  assign skid_load = ~out_ready & in_valid & skid_fills;
+
+  assign in_ready       = ~skid_valid;
+  assign in_ready_idle  = ~(~out_ready & skid_held_idle);
+  assign in_ready_offer = ~(~out_ready & skid_held_offer);
+  assign out_valid      = main_valid;
+  assign out_data       = main_data;
+  assign empty          = ~main_valid & ~skid_valid;
+
+  // Occupancy
   always_ff @(posedge clk) begin
     if (reset) begin
       main_valid <= 1'b0;
@@ -71,16 +129,24 @@ module tdr_skid #(
     end
   end
 
+  // Flush drops
   // A beat that moves between stages in the flush cycle is counted in the
   // stage that held it, so the count does not depend on arbitration further
   // on. A beat leaving through an output port in that cycle is delivered, and
-  // one arriving at an input port is lost.
-  assign main_stays = main_valid & ~(out_ready & OUTPUT_PORT);
+  // one arriving at an input port is lost. Both of those hang on a port input,
+  // so they are registered and counted a cycle later.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      late_drop <= 1'b0;
+    end else begin
+      late_drop <= flush & ((OUTPUT_PORT & main_valid & ~out_ready) | (INPUT_PORT & push));
+    end
+  end
 
   always_comb begin
-    flush_drops = 2'd0;
+    flush_drops = {1'b0, late_drop};
     if (flush) begin
-      flush_drops = {1'b0, main_stays} + {1'b0, skid_valid} + {1'b0, push & INPUT_PORT};
+      flush_drops = {1'b0, late_drop} + {1'b0, main_valid & ~OUTPUT_PORT} + {1'b0, skid_valid};
     end
   end
 
@@ -103,9 +169,6 @@ module tdr_skid #(
   // fill_select, which comes from registered state, so a late out_ready reaches
   // only the clock-gate enables and not the data mux. fill_select may also be set
   // in a cycle without fill, but then main holds no valid beat afterwards.
-  assert property (@(posedge clk) disable iff (reset) fill |-> fill_select);
-  assert property (@(posedge clk) disable iff (reset) (fill_select && main_load && !fill) |-> !main_valid_next);
-
   always_ff @(posedge main_clk) begin
     if (fill_select) begin
       main_data <= '0;
@@ -119,5 +182,33 @@ module tdr_skid #(
   always_ff @(posedge skid_clk) begin
     skid_data <= in_data;
   end
+
+`ifndef SYNTHESIS
+  // Checks
+  // They wait for a clock edge with reset high, other than the first edge. The
+  // reset registers start at random values, and only before the first edge
+  // can their copies differ, so from then on a high reset means that the whole
+  // tile is reset. Both flags get their 0 from an initial block.
+  bit clocked;
+  bit reset_seen;
+  bit checking;
+
+  initial begin
+    clocked    = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    clocked <= 1'b1;
+    if (reset && clocked) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen & ~reset;
+
+  assert property (@(posedge clk) checking && (fill_taken || fill_held) |-> fill_select);
+  assert property (@(posedge clk) checking && fill_select && main_load && !fill |-> !main_valid_next);
+`endif
 
 endmodule

@@ -52,14 +52,14 @@ module tdr_tile #(
 
   // Tile reset registers
   // Copies of one reset register, each placed by the logic or the ports that it
-  // serves. The port copies (west per PC pair, east per array) gate nothing but
-  // the valid and ready outputs, and they hold rst_n itself, the polarity that
-  // the output gate takes. Synthesis keeps equal registers apart.
+  // serves. The port copies (west per PC, east per array) gate nothing but the
+  // valid and ready outputs, two each, and they hold rst_n itself, the polarity
+  // that the output gate takes. Synthesis keeps equal registers apart.
   logic       reset;
   logic       ring_reset;
   logic [3:0] west_reset;
   logic [3:0] east_reset;
-  logic [3:0] west_port_run;
+  logic [7:0] west_port_run;
   logic [3:0] east_port_run;
 
   always_ff @(posedge clk) begin
@@ -67,7 +67,7 @@ module tdr_tile #(
     ring_reset    <= ~rst_n;
     west_reset    <= {4{~rst_n}};
     east_reset    <= {4{~rst_n}};
-    west_port_run <= {4{rst_n}};
+    west_port_run <= {8{rst_n}};
     east_port_run <= {4{rst_n}};
   end
 
@@ -140,7 +140,9 @@ module tdr_tile #(
   logic [8*4-1:0]  wr_request;
   logic [7:0]      wr_ready;
   logic [8*78-1:0] wr_beats;
-  logic [8*16-1:0] wr_retired;
+  logic [8*4-1:0]  wr_retiring;
+  logic [15:0]     dn_retired_seq;
+  logic [15:0]     dn_release_seq;
   logic [7:0]      wr_idle;
   logic [8*3-1:0]  wr_drops;
 
@@ -148,7 +150,7 @@ module tdr_tile #(
     tdr_wr_port u_wr_port (
       .clk         (clk),
       .reset       (west_reset[p/2]),
-      .port_run    (west_port_run[p/2]),
+      .port_run    (west_port_run[p]),
       .scan_en     (scan_en),
       .enable      (enable),
       .flush       (flush),
@@ -165,7 +167,9 @@ module tdr_tile #(
       .out_lanes   (wr_beats[78*p +: 72]),
       .out_beat    (wr_beats[78*p+72 +: 2]),
       .out_seq     (wr_beats[78*p+74 +: 4]),
-      .retired     (wr_retired[16*p +: 16]),
+      .retiring    (wr_retiring[4*p +: 4]),
+      .retired_seq (dn_retired_seq),
+      .release_seq (dn_release_seq),
       .idle        (wr_idle[p]),
       .drop_count  (wr_drops[3*p +: 3])
     );
@@ -193,11 +197,12 @@ module tdr_tile #(
 
   // Words that left the tile
   // The last beat of each word taken at a TSV port is registered here, at the
-  // east edge, so tsv_dn_ready loads one flop. The write ports clear the
-  // word's number a cycle later and allow for that lag.
-  logic [3:0]  dn_retired;
-  logic [11:0] dn_retired_pc;
-  logic [15:0] dn_retired_seq;
+  // east edge, so tsv_dn_ready loads one flop. The word's PC is held one-hot
+  // beside it, and its seq twice: dn_release_seq feeds only the compares that
+  // end a write port's wait, which the arbiters read late in the cycle. The
+  // write ports clear the word's number a cycle later and allow for that lag.
+  logic [3:0]     dn_retired;
+  logic [4*8-1:0] dn_retired_pc;
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 4; a++) begin
@@ -206,18 +211,16 @@ module tdr_tile #(
       end else begin
         dn_retired[a] <= tsv_dn_valid[a] & tsv_dn_ready[a] & (tsv_dn_beat[2*a +: 2] == 2'd3);
       end
+      dn_retired_pc[8*a +: 8] <= 8'd1 << tsv_dn_pc[3*a +: 3];
     end
-    dn_retired_pc  <= tsv_dn_pc;
     dn_retired_seq <= tsv_dn_seq;
+    dn_release_seq <= tsv_dn_seq;
   end
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      for (int s = 0; s < 16; s++) begin
-        wr_retired[16*p+s] = 1'b0;
-        for (int a = 0; a < 4; a++) begin
-          wr_retired[16*p+s] = wr_retired[16*p+s] | (dn_retired[a] & (dn_retired_pc[3*a +: 3] == 3'(p)) & (dn_retired_seq[4*a +: 4] == 4'(s)));
-        end
+      for (int a = 0; a < 4; a++) begin
+        wr_retiring[4*p+a] = dn_retired[a] & dn_retired_pc[8*a+p];
       end
     end
   end
@@ -309,7 +312,31 @@ module tdr_tile #(
     end
   end
 
-  // Each array head goes to at most one read port.
+`ifndef SYNTHESIS
+  // Checks
+  // They wait for a clock edge with reset high, other than the first edge. The
+  // reset registers start at random values, and only before the first edge
+  // can their copies differ, so from then on a high reset means that the whole
+  // tile is reset. Both flags get their 0 from an initial block.
+  bit clocked;
+  bit reset_seen;
+  bit checking;
+
+  initial begin
+    clocked    = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    clocked <= 1'b1;
+    if (reset && clocked) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen & ~reset;
+
+  // Each array head goes to at most one read port
   for (genvar a = 0; a < 4; a++) begin : g_take_check
     logic [7:0] takers;
 
@@ -317,14 +344,15 @@ module tdr_tile #(
       assign takers[p] = rd_take[4*p+a];
     end
 
-    assert property (@(posedge clk) disable iff (reset) $onehot0(takers));
+    assert property (@(posedge clk) checking |-> $onehot0(takers));
   end
+`endif
 
   for (genvar p = 0; p < 8; p++) begin : g_rd
     tdr_rd_port u_rd_port (
       .clk        (clk),
       .reset      (west_reset[p/2]),
-      .port_run   (west_port_run[p/2]),
+      .port_run   (west_port_run[p]),
       .scan_en    (scan_en),
       .flush      (flush),
       .dbi_enable (dbi_rd_enable[p]),

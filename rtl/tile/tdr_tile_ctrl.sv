@@ -332,7 +332,11 @@ module tdr_tile_ctrl #(
   assign busy = |map_busy;
 
   // Spare counters
+  // Each counter keeps a flag for its top value. The flag is set a count
+  // ahead, so the 16-bit compare reaches only its D input, and the enable of
+  // the counter bits sees a single flop.
   logic [15:0] spare_count [32];
+  logic [31:0] spare_full;
   logic        spare_clear;
 
   assign spare_clear = read_access && select_spare_count;
@@ -341,10 +345,13 @@ module tdr_tile_ctrl #(
     for (int c = 0; c < 32; c++) begin
       if (reset) begin
         spare_count[c] <= '0;
+        spare_full[c]  <= 1'b0;
       end else if (spare_clear && monitor == 5'(c)) begin
         spare_count[c] <= 16'(spare_hit[c]);
-      end else if (spare_hit[c] && spare_count[c] != 16'hFFFF) begin
+        spare_full[c]  <= 1'b0;
+      end else if (spare_hit[c] && !spare_full[c]) begin
         spare_count[c] <= spare_count[c] + 16'd1;
+        spare_full[c]  <= spare_count[c] == 16'hFFFE;
       end
     end
   end

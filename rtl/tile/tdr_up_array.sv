@@ -42,37 +42,51 @@ module tdr_up_array #(
 
   logic       port_ready;
   logic       handshake;
-  logic       word_start;
   logic [1:0] port_count;
-  logic [1:0] port_count_next;
+  logic       between;
   logic       owed;
-  logic       owed_next;
+  logic       owed_idle;
+  logic       owed_offered;
+  logic       inside_idle;
+  logic       inside_offered;
   logic       r1_in_ready;
-  logic       r1_in_ready_next;
+  logic       r1_in_ready_idle;
+  logic       r1_in_ready_offer;
 
   // Port framing
-  assign tsv_ready  = port_ready & port_run;
-  assign handshake  = tsv_valid & tsv_ready;
-  assign word_start = handshake & (port_count == 2'd0);
+  // tsv_valid arrives late, so each next state is built for both of its values
+  // from registered state, reset included, and tsv_valid selects at the last
+  // gate. The halves are kept wires, as in tdr_skid. Inside, port_ready stands
+  // for tsv_ready: port_run is low only while reset is high, which every next
+  // state covers, and the gate that drives the pin then has no other load. A
+  // port between words with valid high when enable falls owes that word.
+  (* keep *) logic [1:0] count_offered;
+  (* keep *) logic [1:0] count_idle;
+  (* keep *) logic       owed_kept_offered;
+  (* keep *) logic       owed_kept_idle;
+  (* keep *) logic       ready_offered;
+  (* keep *) logic       ready_idle;
 
-  assign port_count_next = flush ? 2'd0 : port_count + 2'(handshake);
+  assign tsv_ready = port_ready & port_run;
+  assign handshake = tsv_valid & tsv_ready;
+  assign between   = port_count == 2'd0;
 
-  // A port between words with valid high when enable falls owes that word.
-  always_comb begin
-    owed_next = owed | (enable_falling & tsv_valid & (port_count == 2'd0));
-    owed_next = owed_next & ~word_start & ~enable & ~flush;
-  end
+  assign owed_idle      = owed & ~enable & ~flush;
+  assign owed_offered   = (owed | (enable_falling & between)) & ~(port_ready & between) & ~enable & ~flush;
+  assign inside_idle    = ~flush & ~between;
+  assign inside_offered = ~flush & (port_ready ? (port_count != 2'd3) : ~between);
+
+  assign count_offered     = (reset | flush) ? 2'd0 : port_count + 2'(port_ready);
+  assign count_idle        = (reset | flush) ? 2'd0 : port_count;
+  assign owed_kept_offered = ~reset & owed_offered;
+  assign owed_kept_idle    = ~reset & owed_idle;
+  assign ready_offered     = reset | (r1_in_ready_offer & (inside_offered | enable | owed_offered));
+  assign ready_idle        = reset | (r1_in_ready_idle & (inside_idle | enable | owed_idle));
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      port_count <= 2'd0;
-      owed       <= 1'b0;
-      port_ready <= 1'b1;
-    end else begin
-      port_count <= port_count_next;
-      owed       <= owed_next;
-      port_ready <= r1_in_ready_next & ((port_count_next != 2'd0) | enable | owed_next);
-    end
+    port_count <= tsv_valid ? count_offered : count_idle;
+    owed       <= tsv_valid ? owed_kept_offered : owed_kept_idle;
+    port_ready <= tsv_valid ? ready_offered : ready_idle;
   end
 
   // R1 port register
@@ -86,24 +100,25 @@ module tdr_up_array #(
     .WIDTH       (R1_WIDTH),
     .INPUT_PORT  (1'b1)
   ) u_r1 (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .flush         (flush),
-    .fill          (1'b0),
-    .fill_select   (1'b0),
-    .in_valid      (handshake),
-    .in_ready      (r1_in_ready),
-    .in_ready_next (r1_in_ready_next),
-    .in_data       ({port_count, tsv_seq, tsv_pc, tsv_beat, tsv_lane}),
-    .out_valid     (r1_valid),
-    .out_ready     (r2_ready),
-    .out_data      (r1_data),
-    .empty         (r1_empty),
-    .flush_drops   (r1_drops)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .flush          (flush),
+    .fill_taken     (1'b0),
+    .fill_held      (1'b0),
+    .fill_select    (1'b0),
+    .in_valid       (tsv_valid),
+    .in_open        (port_ready),
+    .in_ready       (r1_in_ready),
+    .in_ready_idle  (r1_in_ready_idle),
+    .in_ready_offer (r1_in_ready_offer),
+    .in_data        ({port_count, tsv_seq, tsv_pc, tsv_beat, tsv_lane}),
+    .out_valid      (r1_valid),
+    .out_ready      (r2_ready),
+    .out_data       (r1_data),
+    .empty          (r1_empty),
+    .flush_drops    (r1_drops)
   );
-
-  assert property (@(posedge clk) disable iff (reset) handshake |-> r1_in_ready);
 
   // R1 fields
   logic [79:0] r1_lane;
@@ -179,21 +194,24 @@ module tdr_up_array #(
   tdr_skid #(
     .WIDTH (R2_WIDTH)
   ) u_r2 (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .flush         (flush),
-    .fill          (1'b0),
-    .fill_select   (1'b0),
-    .in_valid      (r1_valid),
-    .in_ready      (r2_ready),
-    .in_ready_next (),
-    .in_data       ({word_seq, pc_onehot, framed_beat, lanes}),
-    .out_valid     (out_valid),
-    .out_ready     (out_ready),
-    .out_data      (r2_data),
-    .empty         (r2_empty),
-    .flush_drops   (r2_drops)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .flush          (flush),
+    .fill_taken     (1'b0),
+    .fill_held      (1'b0),
+    .fill_select    (1'b0),
+    .in_valid       (r1_valid),
+    .in_open        (1'b1),
+    .in_ready       (r2_ready),
+    .in_ready_idle  (),
+    .in_ready_offer (),
+    .in_data        ({word_seq, pc_onehot, framed_beat, lanes}),
+    .out_valid      (out_valid),
+    .out_ready      (out_ready),
+    .out_data       (r2_data),
+    .empty          (r2_empty),
+    .flush_drops    (r2_drops)
   );
 
   assign {out_seq, out_pc, out_beat, out_lanes} = r2_data;
@@ -208,5 +226,32 @@ module tdr_up_array #(
       drop_count <= 3'(r1_drops) + 3'(r2_drops);
     end
   end
+
+`ifndef SYNTHESIS
+  // Checks
+  // They wait for a clock edge with reset high, other than the first edge. The
+  // reset registers start at random values, and only before the first edge
+  // can their copies differ, so from then on a high reset means that the whole
+  // tile is reset. Both flags get their 0 from an initial block.
+  bit clocked;
+  bit reset_seen;
+  bit checking;
+
+  initial begin
+    clocked    = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    clocked <= 1'b1;
+    if (reset && clocked) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen & ~reset;
+
+  assert property (@(posedge clk) checking && handshake |-> r1_in_ready);
+`endif
 
 endmodule

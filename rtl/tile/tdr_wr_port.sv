@@ -27,7 +27,9 @@ module tdr_wr_port (
   output logic [71:0] out_lanes,
   output logic [1:0]  out_beat,
   output logic [3:0]  out_seq,
-  input  logic [15:0] retired,
+  input  logic [3:0]  retiring,
+  input  logic [15:0] retired_seq,
+  input  logic [15:0] release_seq,
 
   output logic        idle,
   output logic [2:0]  drop_count
@@ -37,14 +39,15 @@ module tdr_wr_port (
   localparam int W2_WIDTH = 82;
 
   logic                port_ready;
-  logic                handshake;
   logic [1:0]          port_count;
-  logic [1:0]          port_count_next;
   logic                discard;
-  logic                discard_next;
-  logic                w1_in_valid;
+  logic                discard_drop;
+  logic                inside_idle;
+  logic                inside_offered;
+  logic                w1_in_open;
   logic                w1_in_ready;
-  logic                w1_in_ready_next;
+  logic                w1_in_ready_idle;
+  logic                w1_in_ready_offer;
   logic [W1_WIDTH-1:0] w1_in_data;
   logic                w1_valid;
   logic                w1_ready;
@@ -53,52 +56,67 @@ module tdr_wr_port (
   logic [1:0]          w1_drops;
 
   // Port framing
-  assign phy_ready = port_ready & port_run;
-  assign handshake = phy_valid & phy_ready;
-  assign port_count_next = port_count + 2'(handshake);
-
+  // phy_valid arrives late, so each next state is built for both of its values
+  // from registered state, reset included, and phy_valid selects at the last
+  // gate. The halves are kept wires, as in tdr_skid. Inside, port_ready stands
+  // for phy_ready: port_run is low only while reset is high, which every next
+  // state covers, and the gate that drives the pin then has no other load.
   // After a flush inside a word, the rest of that word is taken and dropped.
-  assign discard_next = (flush | discard) & (port_count_next != 2'd0);
+  (* keep *) logic [1:0] count_offered;
+  (* keep *) logic [1:0] count_idle;
+  (* keep *) logic       discard_offered;
+  (* keep *) logic       discard_idle;
+  (* keep *) logic       discard_open;
+  (* keep *) logic       ready_offered;
+  (* keep *) logic       ready_idle;
+
+  assign phy_ready = port_ready & port_run;
+
+  assign inside_idle    = port_count != 2'd0;
+  assign inside_offered = port_ready ? (port_count != 2'd3) : inside_idle;
+
+  assign count_offered   = reset ? 2'd0 : port_count + 2'(port_ready);
+  assign count_idle      = reset ? 2'd0 : port_count;
+  assign discard_offered = ~reset & (flush | discard) & inside_offered;
+  assign discard_idle    = ~reset & (flush | discard) & inside_idle;
+  assign discard_open    = ~reset & discard & port_ready;
+  assign ready_offered   = reset | (w1_in_ready_offer & (inside_offered | enable));
+  assign ready_idle      = reset | (w1_in_ready_idle & (inside_idle | enable));
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      port_count <= 2'd0;
-      discard    <= 1'b0;
-      port_ready <= 1'b1;
-    end else begin
-      port_count <= port_count_next;
-      discard    <= discard_next;
-      port_ready <= w1_in_ready_next & ((port_count_next != 2'd0) | enable);
-    end
+    port_count   <= phy_valid ? count_offered : count_idle;
+    discard      <= phy_valid ? discard_offered : discard_idle;
+    discard_drop <= phy_valid & discard_open;
+    port_ready   <= phy_valid ? ready_offered : ready_idle;
   end
 
   // W1 port register
-  assign w1_in_valid = handshake & ~discard;
+  assign w1_in_open = port_ready & ~discard;
   assign w1_in_data  = {phy_bg, phy_ecc, phy_dbi, phy_data, port_count};
 
   tdr_skid #(
     .WIDTH       (W1_WIDTH),
     .INPUT_PORT  (1'b1)
   ) u_w1 (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .flush         (flush),
-    .fill          (1'b0),
-    .fill_select   (1'b0),
-    .in_valid      (w1_in_valid),
-    .in_ready      (w1_in_ready),
-    .in_ready_next (w1_in_ready_next),
-    .in_data       (w1_in_data),
-    .out_valid     (w1_valid),
-    .out_ready     (w1_ready),
-    .out_data      (w1_data),
-    .empty         (w1_empty),
-    .flush_drops   (w1_drops)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .flush          (flush),
+    .fill_taken     (1'b0),
+    .fill_held      (1'b0),
+    .fill_select    (1'b0),
+    .in_valid       (phy_valid),
+    .in_open        (w1_in_open),
+    .in_ready       (w1_in_ready),
+    .in_ready_idle  (w1_in_ready_idle),
+    .in_ready_offer (w1_in_ready_offer),
+    .in_data        (w1_in_data),
+    .out_valid      (w1_valid),
+    .out_ready      (w1_ready),
+    .out_data       (w1_data),
+    .empty          (w1_empty),
+    .flush_drops    (w1_drops)
   );
-
-  // The registered port ready never runs ahead of the skid entry.
-  assert property (@(posedge clk) disable iff (reset) w1_in_valid |-> w1_in_ready);
 
   // W1 fields
   logic [1:0]  w1_beat;
@@ -189,8 +207,6 @@ module tdr_wr_port (
     assign entry[k] = word;
   end
 
-  assert property (@(posedge clk) disable iff (reset) pop |-> count != 2'd0);
-
   // Queue head and the beat behind it
   logic [W2_WIDTH-1:0] head;
   logic [9:0]          behind;
@@ -209,8 +225,18 @@ module tdr_wr_port (
   // The register clears a cycle late. A word whose last beat left in the
   // previous cycle is still set in in_flight and is masked by retired.
   logic [15:0] in_flight;
+  logic [15:0] retired;
   logic [15:0] held;
   logic [15:0] started;
+
+  always_comb begin
+    for (int s = 0; s < 16; s++) begin
+      retired[s] = 1'b0;
+      for (int a = 0; a < 4; a++) begin
+        retired[s] = retired[s] | (retiring[a] & (retired_seq[4*a +: 4] == 4'(s)));
+      end
+    end
+  end
 
   assign held    = in_flight & ~retired;
   assign started = (pop && out_beat == 2'd0) ? 16'd1 << out_seq : 16'd0;
@@ -227,7 +253,9 @@ module tdr_wr_port (
   // A beat 0 waits while the PC's word with the same seq, 16 words older, is
   // held. The next head is one of three beats, picked by the late pop last. A
   // word that leaves the tile in this cycle is known only next cycle, so the
-  // wait is registered apart and cleared then by retired.
+  // wait and its seq are registered apart, and the wait ends when a retired
+  // word carries that seq. Comparing with wait_seq keeps the head select and
+  // the seq decode off the request that the arbiters read.
   logic [3:0] target_next;
   logic [3:0] target_stay;
   logic [3:0] target_moved;
@@ -236,6 +264,8 @@ module tdr_wr_port (
   logic       waits_in;
   logic [3:0] request;
   logic       waiting;
+  logic [3:0] wait_seq;
+  logic [3:0] release_match;
 
   assign waits_stay  = out_beat == 2'd0 && held[out_seq];
   assign waits_moved = behind_beat == 2'd0 && held[behind_seq];
@@ -259,10 +289,21 @@ module tdr_wr_port (
     end
   end
 
-  assign out_request = request & ~{4{waiting & ~retired[out_seq]}};
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      wait_seq <= (count == 2'd2) ? behind_seq : seq;
+    end else begin
+      wait_seq <= (count != 2'd0) ? out_seq : seq;
+    end
+  end
 
-  assert property (@(posedge clk) disable iff (reset)
-    out_request == ({4{count != 2'd0 && !(out_beat == 2'd0 && held[out_seq])}} & head_target));
+  always_comb begin
+    for (int a = 0; a < 4; a++) begin
+      release_match[a] = retiring[a] & (release_seq[4*a +: 4] == wait_seq);
+    end
+  end
+
+  assign out_request = request & ~{4{waiting & ~|release_match}};
 
   // Drain and drop accounting
   assign idle = w1_empty & (count == 2'd0) & (port_count == 2'd0);
@@ -271,8 +312,40 @@ module tdr_wr_port (
     if (reset) begin
       drop_count <= 3'd0;
     end else begin
-      drop_count <= 3'(w1_drops) + (flush ? 3'(count) : 3'd0) + 3'(handshake & discard);
+      drop_count <= 3'(w1_drops) + (flush ? 3'(count) : 3'd0) + 3'(discard_drop);
     end
   end
+
+`ifndef SYNTHESIS
+  // Checks
+  // They wait for a clock edge with reset high, other than the first edge. The
+  // reset registers start at random values, and only before the first edge
+  // can their copies differ, so from then on a high reset means that the whole
+  // tile is reset. Both flags get their 0 from an initial block.
+  bit clocked;
+  bit reset_seen;
+  bit checking;
+
+  initial begin
+    clocked    = 1'b0;
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    clocked <= 1'b1;
+    if (reset && clocked) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checking = reset_seen & ~reset;
+
+  // The registered port ready never runs ahead of the skid entry.
+  assert property (@(posedge clk) checking && phy_valid && w1_in_open |-> w1_in_ready);
+  assert property (@(posedge clk) checking && pop |-> count != 2'd0);
+  assert property (@(posedge clk) checking && waiting && count != 2'd0 |-> wait_seq == out_seq);
+  assert property (@(posedge clk) checking |->
+    out_request == ({4{count != 2'd0 && !(out_beat == 2'd0 && held[out_seq])}} & head_target));
+`endif
 
 endmodule

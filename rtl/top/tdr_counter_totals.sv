@@ -1,7 +1,8 @@
 // Error-counter totals, 33 per tile (32 spare monitors and the flush count), each 32-bit and saturating.
 // A total is read through a registered one-hot select and a two-stage AND-OR mux, so read_data follows the select
-// inputs after three cycles. A clear or an add is registered with its index and written one cycle later over a
-// shared write bus, each total clocked through its own gate. A clear and an add in the same cycle leave the added amount.
+// inputs after three cycles. A clear or an add is registered with its index where it arrives, summed in the next
+// cycle and written in the one after over a shared write bus, each total clocked through its own gate. A clear and
+// an add in the same cycle leave the added amount.
 module tdr_counter_totals (
   input  logic        clk,
   input  logic        reset,
@@ -24,6 +25,11 @@ module tdr_counter_totals (
   logic [COUNTERS-1:0] counter_hot;
   logic [TILES-1:0]    tile_hot;
 
+  logic        request_clear;
+  logic        request_add;
+  logic [15:0] request_amount;
+  logic [2:0]  request_tile;
+  logic [5:0]  request_counter;
   logic [31:0] base;
   logic [32:0] sum;
   logic        write_load;
@@ -84,9 +90,29 @@ module tdr_counter_totals (
     end
   end
 
+  // Request register
+  // The ring master sits at the south end of the spine and the totals in its middle, so a clear or an add is
+  // registered here first and that long wire carries no logic. The select changes no earlier than the cycle after
+  // an add, and read_data lags it by three cycles, so the sum still reads the total that is added to.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      request_clear   <= 1'b0;
+      request_add     <= 1'b0;
+      request_amount  <= '0;
+      request_tile    <= '0;
+      request_counter <= '0;
+    end else begin
+      request_clear   <= clear;
+      request_add     <= add;
+      request_amount  <= add_amount;
+      request_tile    <= select_tile;
+      request_counter <= select_counter;
+    end
+  end
+
   // Saturating add
-  assign base = clear ? 32'h0 : read_data;
-  assign sum  = {1'b0, base} + {17'h0, add ? add_amount : 16'h0};
+  assign base = request_clear ? 32'h0 : read_data;
+  assign sum  = {1'b0, base} + {17'h0, request_add ? request_amount : 16'h0};
 
   // Write stage
   // During reset every gate is open and the bus carries zero, so the totals reset without a gate of their own.
@@ -98,9 +124,9 @@ module tdr_counter_totals (
       write_counter <= '0;
       write_value   <= '0;
     end else begin
-      write_load    <= clear | add;
-      write_tile    <= select_tile;
-      write_counter <= select_counter;
+      write_load    <= request_clear | request_add;
+      write_tile    <= request_tile;
+      write_counter <= request_counter;
       write_value   <= sum[32] ? 32'hFFFF_FFFF : sum[31:0];
     end
   end
