@@ -280,7 +280,8 @@ Test bus
 --------
 
 ``tbus_out`` is ``tbus_in`` registered once on ``clk``. It is not reset and
-ignores ``rst_n``.
+ignores ``rst_n``. The top adds no register, so a column's ``tbus_out`` is
+its ``tbus_in`` four cycles late.
 
 Configuration ring
 ------------------
@@ -362,7 +363,7 @@ status 2.
      - ``MASK``
      - RW, drained
      - 0
-     - fault mask of array ``a``, direction ``d`` (0 down, 1 up), word ``w``: bits [32w+31:32w] of the mask (word 2 holds bits 79:64)
+     - fault mask of array ``a``, direction ``d`` (0 down, 1 up), word ``w``: bits [32w+31:32w] of the mask (word 2 holds bits 79:64 in [15:0]; its bits 31:16 are not stored and read 0)
    * - 0x040 + 8a + m
      - ``SPARE_COUNT``
      - RO, clear on read
@@ -448,7 +449,9 @@ A flush is the other exception to the valid and ready rule. In the cycle that
 it takes effect the tile may lower ``tsv_dn_valid`` and ``phy_rd_valid``, or
 replace an offered ``phy_rd_`` beat by the zero beat, without a transfer. The
 far side may withdraw a word that it offers on ``tsv_up_`` when it restarts,
-and the host's read credits restart as well.
+and the host's read credits restart as well. ``FLUSH_COUNT`` counts every
+beat that a flush drops and every zero beat that completes a read word, so a
+read word that was partly delivered and partly held counts in both ways.
 
 Resets
 ------

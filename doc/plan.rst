@@ -31,7 +31,7 @@ AXI4-Lite clock                     ``clk_axi``, generated at the divider's cloc
 scan shift clock                    ``scan_clk`` (at the tile, a clock of that name on port ``clk`` in shift mode)
 modes                               ``func``, ``shift``
 resets                              ``rst_n`` (core), ``axi_aresetn`` (AXI), both active low
-sizing parameter                    ``REMAP_REACH``, planned 8, allowed 4 to 8
+sizing parameter                    ``REMAP_REACH``, planned 8, allowed 4 to 8, set to 4
 ==================================  ============
 
 Tiles 0 to 3 form the west column from south to north and tiles 4 to 7 the
@@ -313,6 +313,22 @@ cells, and a tile has 4 × (80 + 72) = 608 remap outputs, so each step of
 cells and 608 shift bits. The first synthesis counts the tile at 8, and the
 parameter is then set between 4 and 8 to come nearest 26,000 per tile. Port
 buffers at the top are not counted against the top's estimate.
+
+The first synthesis measured far more than this estimate, because every one
+of the ten stages was built as a main register and a skid entry, so that
+every ready is registered, and the spare monitors are 80:1 multiplexers.
+
+=================  ========  ==========  ==========  ==================
+``REMAP_REACH``    cells     registers   area, um2   run
+=================  ========  ==========  ==========  ==================
+8                  55,675    15,525      8,357       syn-1, commit 8304bd5
+4                  53,292    15,630      8,194       syn-2, commit c0959d4
+=================  ========  ==========  ==========  ==================
+
+The reach moves the tile by about 4%, far less than estimated, and 4 is the
+value nearest 26,000, so ``REMAP_REACH`` is 4. A mask is then repairable
+when at most four of TSVs 0 to 75 are faulty. The outline follows the
+measured count (Tile outline below and the record of run place-1).
 
 Floorplan
 ---------

@@ -73,3 +73,14 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - -
      - 9,333 (with scan flip-flops)
      - :doc:`tile_first_placement`
+   * - bench-2
+     - top
+     - f7c5ac2
+     - RTL testbench, 11 runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`bench_first_runs`
