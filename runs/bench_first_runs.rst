@@ -15,12 +15,15 @@ The failing runs and what they were traced to are listed in the table; the fixes
 ============  ================================================================  =====================================
 run           first failure                                                     cause
 ============  ================================================================  =====================================
-latency       tsv_dn array 3: latency 7 cycles without contention               under diagnosis
+latency       tsv_dn array 3: latency 7 cycles without contention               bench: its idle wait ignored words the
+                                                                                host still had to send, so rounds overlapped
 random        STATUS refused bits 0x200                                         the model still had REMAP_REACH 8
 repair        STATUS refused bits 0x040                                         the model still had REMAP_REACH 8
-drain         phy_rd PC 11 data differs from the model at cycle 931             under diagnosis
-order         up word of PC 37 seq 1 not taken                                  under diagnosis
-reset_core    accesses during the core reset answered only after it ended       under diagnosis
+drain         phy_rd PC 11 data differs from the model at cycle 931             bench: a word waiting at a closed up port
+                                                                                kept its old placement after a repair
+order         up word of PC 37 seq 1 not taken                                  bench: its far side broke read rule 2
+reset_core    accesses during the core reset answered only after it ended       bench: asked for two answers inside a
+                                                                                16-cycle reset; the window is now specified
 reset_both    an RTL assertion fires before reset has acted (random start)      the assertion's disable term reads a
                                                                                 register that itself starts random
 ============  ================================================================  =====================================
