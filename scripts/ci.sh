@@ -39,9 +39,8 @@ fi
 # Tile layout through global placement, its checks, equivalence and early sign-off
 step tile_place make tile-ci
 
-# Top constraints on its synthesized netlist
-step top_synth make top-synth
-step top_early signoff run signoff/tdr_top.toml --early build/top/synth/tdr_top.v --out "$out/top_early"
+# Top synthesis and its constraints on that netlist
+step top_early make top-ci
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
