@@ -37,6 +37,7 @@ module tdr_skid #(
   logic             main_clk;
   logic             skid_clk;
   logic             late_drop;
+  logic             skid_select;
 
   // Handshake
   // Either in_valid or out_ready can arrive late: at a port, or behind an
@@ -79,16 +80,19 @@ module tdr_skid #(
     (* keep *) logic main_taken;
     (* keep *) logic main_held;
     (* keep *) logic skid_held;
+    (* keep *) logic skid_offered;
 
-    assign load_taken = in_valid ? load_taken_offer : load_taken_idle;
-    assign load_held  = in_valid ? load_held_offer : load_held_idle;
-    assign main_taken = in_valid ? main_taken_offer : main_taken_idle;
-    assign main_held  = in_valid ? main_held_offer : main_held_idle;
-    assign skid_held  = in_valid ? skid_held_offer : skid_held_idle;
+    assign load_taken   = in_valid ? load_taken_offer : load_taken_idle;
+    assign load_held    = in_valid ? load_held_offer : load_held_idle;
+    assign main_taken   = in_valid ? main_taken_offer : main_taken_idle;
+    assign main_held    = in_valid ? main_held_offer : main_held_idle;
+    assign skid_held    = in_valid ? skid_held_offer : skid_held_idle;
+    assign skid_offered = in_valid & skid_fills;
 
     assign main_load       = out_ready ? load_taken : load_held;
     assign main_valid_next = out_ready ? main_taken : main_held;
     assign skid_valid_next = ~out_ready & skid_held;
+    assign skid_load       = ~out_ready & skid_offered;
   end else begin : valid_last
     (* keep *) logic load_offer;
     (* keep *) logic load_idle;
@@ -96,6 +100,7 @@ module tdr_skid #(
     (* keep *) logic main_idle;
     (* keep *) logic skid_offer;
     (* keep *) logic skid_idle;
+    (* keep *) logic skid_open;
 
     assign load_offer = out_ready ? load_taken_offer : load_held_offer;
     assign load_idle  = out_ready ? load_taken_idle : load_held_idle;
@@ -103,13 +108,13 @@ module tdr_skid #(
     assign main_idle  = out_ready ? main_taken_idle : main_held_idle;
     assign skid_offer = ~out_ready & skid_held_offer;
     assign skid_idle  = ~out_ready & skid_held_idle;
+    assign skid_open  = ~out_ready & skid_fills;
 
     assign main_load       = in_valid ? load_offer : load_idle;
     assign main_valid_next = in_valid ? main_offer : main_idle;
     assign skid_valid_next = in_valid ? skid_offer : skid_idle;
+    assign skid_load       = in_valid & skid_open;
   end
-
-  assign skid_load = ~out_ready & in_valid & skid_fills;
 
   assign in_ready       = ~skid_valid;
   assign in_ready_idle  = ~(~out_ready & skid_held_idle);
@@ -119,13 +124,17 @@ module tdr_skid #(
   assign empty          = ~main_valid & ~skid_valid;
 
   // Occupancy
+  // skid_select is a copy of skid_valid that drives only the data mux, so that
+  // its WIDTH loads stay off the control logic.
   always_ff @(posedge clk) begin
     if (reset) begin
-      main_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      main_valid  <= 1'b0;
+      skid_valid  <= 1'b0;
+      skid_select <= 1'b0;
     end else begin
-      main_valid <= main_valid_next;
-      skid_valid <= skid_valid_next;
+      main_valid  <= main_valid_next;
+      skid_valid  <= skid_valid_next;
+      skid_select <= skid_valid_next;
     end
   end
 
@@ -172,7 +181,7 @@ module tdr_skid #(
   always_ff @(posedge main_clk) begin
     if (fill_select) begin
       main_data <= '0;
-    end else if (skid_valid) begin
+    end else if (skid_select) begin
       main_data <= skid_data;
     end else begin
       main_data <= in_data;

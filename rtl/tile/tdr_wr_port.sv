@@ -166,27 +166,44 @@ module tdr_wr_port (
   end
 
   // W2 queue
+  // pop comes from the arbiters late in the cycle, so each register that it
+  // moves here and below is built for both of its values, reset and flush
+  // included, and pop selects at the last gate. The halves are kept wires, as
+  // in tdr_skid.
+  (* keep *) logic [1:0] count_popped;
+  (* keep *) logic [1:0] count_kept;
+  (* keep *) logic       read_popped;
+  (* keep *) logic       read_kept;
+
   logic [W2_WIDTH-1:0] w2_in_data;
   logic [W2_WIDTH-1:0] entry [2];
   logic [1:0]          count;
   logic                write_pointer;
   logic                read_pointer;
   logic                pop;
+  logic                clear_queue;
 
-  assign w2_in_data = {target, seq, w1_beat, w1_ecc, decoded};
-  assign w1_ready   = count != 2'd2;
-  assign pop        = out_ready;
+  assign w2_in_data  = {target, seq, w1_beat, w1_ecc, decoded};
+  assign w1_ready    = count != 2'd2;
+  assign pop         = out_ready;
+  assign clear_queue = reset | flush;
+
+  assign count_popped = clear_queue ? 2'd0 : count + 2'(move) - 2'd1;
+  assign count_kept   = clear_queue ? 2'd0 : count + 2'(move);
+  assign read_popped  = ~clear_queue & ~read_pointer;
+  assign read_kept    = ~clear_queue & read_pointer;
 
   always_ff @(posedge clk) begin
-    if (reset || flush) begin
-      count         <= 2'd0;
+    if (clear_queue) begin
       write_pointer <= 1'b0;
-      read_pointer  <= 1'b0;
     end else begin
-      count         <= count + 2'(move) - 2'(pop);
       write_pointer <= write_pointer ^ move;
-      read_pointer  <= read_pointer ^ pop;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    count        <= pop ? count_popped : count_kept;
+    read_pointer <= pop ? read_popped : read_kept;
   end
 
   for (genvar k = 0; k < 2; k++) begin : g_entry
@@ -224,10 +241,12 @@ module tdr_wr_port (
   // Words of this PC between W3 and the TSV port
   // The register clears a cycle late. A word whose last beat left in the
   // previous cycle is still set in in_flight and is masked by retired.
+  (* keep *) logic [15:0] flight_popped;
+  (* keep *) logic [15:0] flight_kept;
+
   logic [15:0] in_flight;
   logic [15:0] retired;
   logic [15:0] held;
-  logic [15:0] started;
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
@@ -238,15 +257,12 @@ module tdr_wr_port (
     end
   end
 
-  assign held    = in_flight & ~retired;
-  assign started = (pop && out_beat == 2'd0) ? 16'd1 << out_seq : 16'd0;
+  assign held          = in_flight & ~retired;
+  assign flight_popped = clear_queue ? '0 : held | ((out_beat == 2'd0) ? 16'd1 << out_seq : 16'd0);
+  assign flight_kept   = clear_queue ? '0 : held;
 
   always_ff @(posedge clk) begin
-    if (reset || flush) begin
-      in_flight <= '0;
-    end else begin
-      in_flight <= held | started;
-    end
+    in_flight <= pop ? flight_popped : flight_kept;
   end
 
   // Request for the next cycle
@@ -256,7 +272,11 @@ module tdr_wr_port (
   // wait and its seq are registered apart, and the wait ends when a retired
   // word carries that seq. Comparing with wait_seq keeps the head select and
   // the seq decode off the request that the arbiters read.
-  logic [3:0] target_next;
+  (* keep *) logic [3:0] request_popped;
+  (* keep *) logic [3:0] request_kept;
+  (* keep *) logic       waiting_popped;
+  (* keep *) logic       waiting_kept;
+
   logic [3:0] target_stay;
   logic [3:0] target_moved;
   logic       waits_stay;
@@ -273,20 +293,15 @@ module tdr_wr_port (
 
   assign target_stay  = (count != 2'd0) ? head_target : (move ? target : 4'd0);
   assign target_moved = (count == 2'd2) ? behind_target : (move ? target : 4'd0);
-  assign target_next  = pop ? target_moved : target_stay;
+
+  assign request_popped = clear_queue ? 4'd0 : target_moved;
+  assign request_kept   = clear_queue ? 4'd0 : target_stay;
+  assign waiting_popped = ~clear_queue & ((count == 2'd2) ? waits_moved : waits_in);
+  assign waiting_kept   = ~clear_queue & ((count != 2'd0) ? waits_stay : waits_in);
 
   always_ff @(posedge clk) begin
-    if (reset || flush) begin
-      request <= 4'd0;
-      waiting <= 1'b0;
-    end else begin
-      request <= target_next;
-      if (pop) begin
-        waiting <= (count == 2'd2) ? waits_moved : waits_in;
-      end else begin
-        waiting <= (count != 2'd0) ? waits_stay : waits_in;
-      end
-    end
+    request <= pop ? request_popped : request_kept;
+    waiting <= pop ? waiting_popped : waiting_kept;
   end
 
   always_ff @(posedge clk) begin
