@@ -34,8 +34,6 @@ module tdr_skid #(
   logic             skid_load;
   logic             main_valid_next;
   logic             skid_valid_next;
-  logic             main_clk;
-  logic             skid_clk;
   logic             late_drop;
   logic             skid_select;
 
@@ -160,36 +158,62 @@ module tdr_skid #(
   end
 
   // Data banks
-  tdr_clock_gate u_main_gate (
-    .clk         (clk),
-    .enable      (main_load),
-    .test_enable (scan_en),
-    .gated_clk   (main_clk)
-  );
-
-  tdr_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      (skid_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
+  // At a port stage the load depends on a port input, and a clock gate's
+  // enable would have to arrive ahead of its early clock, which the port
+  // budget leaves no room for. Those banks use flip-flop enables instead.
   // A fill loads an all-zero beat into the main entry. The zero is selected by
   // fill_select, which comes from registered state, so a late out_ready reaches
-  // only the clock-gate enables and not the data mux. fill_select may also be set
+  // only the load enables and not the data mux. fill_select may also be set
   // in a cycle without fill, but then main holds no valid beat afterwards.
-  always_ff @(posedge main_clk) begin
+  logic [WIDTH-1:0] main_next;
+
+  always_comb begin
     if (fill_select) begin
-      main_data <= '0;
+      main_next = '0;
     end else if (skid_select) begin
-      main_data <= skid_data;
+      main_next = skid_data;
     end else begin
-      main_data <= in_data;
+      main_next = in_data;
     end
   end
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
+  if (INPUT_PORT || OUTPUT_PORT) begin : g_port_banks
+    always_ff @(posedge clk) begin
+      if (main_load) begin
+        main_data <= main_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (skid_load) begin
+        skid_data <= in_data;
+      end
+    end
+  end else begin : g_gated_banks
+    logic main_clk;
+    logic skid_clk;
+
+    tdr_clock_gate u_main_gate (
+      .clk         (clk),
+      .enable      (main_load),
+      .test_enable (scan_en),
+      .gated_clk   (main_clk)
+    );
+
+    tdr_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_load),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk)
+    );
+
+    always_ff @(posedge main_clk) begin
+      main_data <= main_next;
+    end
+
+    always_ff @(posedge skid_clk) begin
+      skid_data <= in_data;
+    end
   end
 
 `ifndef SYNTHESIS
