@@ -25,22 +25,40 @@ step() {
   fi
 }
 
-# Function at both levels, side by side
-signoff run signoff/tdr_top.toml --only lock,design,bench --out "$out/top_function" -j 3 > "$out/top_function.log" 2>&1 &
-top_pid=$!
-step tile_function signoff run signoff/tdr_tile.toml --only lock,design,bench --out "$out/tile_function" -j 3
-if wait "$top_pid"; then
-  passed=$((passed + 1)); echo "PASS  top_function"
-else
-  failed=$((failed + 1)); failures+=(top_function)
-  echo "FAIL  top_function, last lines:"; tail -n 25 "$out/top_function.log" | sed 's/^/    /'
-fi
+# Function at both levels, in the background beside the layout steps
+background() {
+  local name=$1
+  shift
+  "$@" > "$out/$name.log" 2>&1 &
+  pids+=("$!")
+  names+=("$name")
+}
+
+pids=()
+names=()
+background top_function signoff run signoff/tdr_top.toml --only lock,design,bench,coverage,mutants --out "$out/top_function" -j 3
+background tile_function signoff run signoff/tdr_tile.toml --only lock,design,bench,mutants --out "$out/tile_function" -j 3
 
 # Tile layout through global placement, its checks, equivalence and early sign-off
 step tile_place make tile-ci
 
 # Top synthesis and its constraints on that netlist
 step top_early make top-ci
+
+# Collect the background checks
+for index in "${!pids[@]}"; do
+  name=${names[$index]}
+  if wait "${pids[$index]}"; then
+    passed=$((passed + 1))
+    echo "PASS  $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name, last lines of $out/$name.log:"
+    tail -n 25 "$out/$name.log" | sed 's/^/    /'
+  fi
+  grep -E "^(PASS|FAIL|OPEN) " "$out/$name.log" | sed 's/^/    /'
+done
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed steps: ${failures[*]}"
