@@ -177,7 +177,26 @@ module tdr_skid #(
     end
   end
 
-  if (INPUT_PORT || OUTPUT_PORT) begin : g_port_banks
+  if (INPUT_PORT) begin : g_input_banks
+    // The entries load whenever they are free, from registered state alone, so
+    // in_valid from the port reaches only the occupancy flags. A free entry may
+    // take a beat that is not valid, which nothing reads.
+    logic main_free;
+
+    assign main_free = ~main_valid | out_ready;
+
+    always_ff @(posedge clk) begin
+      if (main_free) begin
+        main_data <= main_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!skid_valid) begin
+        skid_data <= in_data;
+      end
+    end
+  end else if (OUTPUT_PORT) begin : g_output_banks
     always_ff @(posedge clk) begin
       if (main_load) begin
         main_data <= main_next;
