@@ -60,11 +60,17 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export DONT_BUFFER_PORTS = 1
+export PRE_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TILE_FLOW_DIR)/place.tcl
 
 # Clock tree and repair. Port budgets follow the built tree, so the constraints are read again after
-# clock tree synthesis and the flow's own repair there is replaced by the hook.
+# clock tree synthesis and the flow's own repair there is replaced by the hook. The tree is built of
+# BUFx12 at the slow corner, with the skew bounded so that it is not spent on data paths, and a slew
+# aim that leaves the 60 ps clock-pin limit at the typical corner some room.
+export PRE_CTS_TCL = $(TILE_FLOW_DIR)/cts_wires.tcl
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 25 -max_slew 55 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN = 10

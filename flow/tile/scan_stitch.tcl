@@ -88,6 +88,11 @@ while {[llength $stale]} {
   set net [lindex $stale 0]
   set stale [lrange $stale 1 end]
   if {[llength [$net getBTerms]]} continue
+  # A tie net that keeps other loads would keep the port's name, which the netlist writer changes
+  # while the SPEF does not
+  if {[string match {scan_out\[*} [$net getName]]} {
+    $net rename [string map {[ _ ] {}} [$net getName]]_tie
+  }
   set loads 0
   set drivers {}
   foreach iterm [$net getITerms] {
@@ -105,5 +110,9 @@ while {[llength $stale]} {
     incr removed
   }
   odb::dbNet_destroy $net
+}
+# Scan port buffers are kept through the repairs, as the other port buffers are
+foreach inst [$block getInsts] {
+  if {[string match scan_port_buffer_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 puts "Scan stitch: $total flip-flops in $chain_count chains of [lsort -integer -unique $lengths], $removed tie and buffer cells removed"

@@ -46,10 +46,10 @@ $(TILE_RESULTS)/1_synth.odb: $(TILE_RESULTS)/1_2_yosys.v
 $(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb flow/tile/config.mk flow/tile/pins.tcl flow/tile/floorplan.tcl flow/tile/scan_swap.tcl flow/tile/pdn.tcl
 	$(TILE_FLOW) do-floorplan
 
-$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb flow/tile/scan_stitch.tcl flow/tile/place.tcl
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb flow/tile/port_buffers.tcl flow/tile/scan_stitch.tcl flow/tile/place.tcl flow/tile/port_buffers_again.tcl
 	$(TILE_FLOW) do-place
 
-$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/tile/cts.tcl
+$(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/tile/cts_wires.tcl flow/tile/cts.tcl flow/tile/port_buffers_again.tcl
 	$(TILE_FLOW) do-cts
 
 $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb
@@ -57,6 +57,9 @@ $(TILE_RESULTS)/5_route.odb: $(TILE_RESULTS)/4_cts.odb
 
 $(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
 	$(TILE_FLOW) do-finish
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/6_final.odb
+	$(TILE_FLOW) do-gds
 
 # Floorplan and placement as DEF, with the placed netlists for the equivalence check
 TILE_FLOORPLAN := $(TILE_BUILD)/floorplan
@@ -70,6 +73,48 @@ $(TILE_PLACED)/tdr_tile.def: $(TILE_RESULTS)/3_place.odb flow/tile/export.tcl
 	mkdir -p $(TILE_PLACED)
 	TILE_ODB=$< TILE_DEF=$@ TILE_VERILOG=$(TILE_PLACED)/tdr_tile.v \
 	  $(call layout_script,flow/tile/export.tcl,$(TILE_PLACED)/export.log,$(TILE_THREADS))
+
+# Routed tile for sign-off: DEF, as OpenROAD reads no database of the router, and the merged GDS
+TILE_FINAL := $(TILE_BUILD)/final
+$(TILE_FINAL)/tdr_tile.def: $(TILE_RESULTS)/6_final.gds
+	mkdir -p $(TILE_FINAL)
+	cp $(TILE_RESULTS)/6_final.def $@
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_FINAL)/tdr_tile.gds
+
+# Views for the top, each corner's timing model in a session of its own, as a session with several
+# corners gives every model the slow clock-to-output. The set_driving_cell lines are left out, since
+# the model would count the port driver into every arc.
+TILE_VIEWS := $(TILE_BUILD)/views
+TILE_CORNERS := slow typical fast
+TILE_CORNER_LIBS_slow = $(TILE_LIBS)
+TILE_CORNER_LIBS_typical = $(subst _SS_,_TT_,$(TILE_LIBS))
+TILE_CORNER_LIBS_fast = $(subst _SS_,_FF_,$(TILE_LIBS))
+$(TILE_VIEWS)/tdr_tile.lef: $(TILE_RESULTS)/6_final.odb flow/tile/views.tcl $(TILE_SDC)
+	rm -rf $(TILE_VIEWS)
+	mkdir -p $(TILE_VIEWS)
+	sed '/set_driving_cell/d' $(TILE_SDC) > $(TILE_VIEWS)/tdr_tile_views.sdc
+	$(foreach corner,$(TILE_CORNERS),TILE_ODB=$< TILE_CORNER=$(corner) TILE_CORNER_LIBS="$(TILE_CORNER_LIBS_$(corner))" \
+	  TILE_VIEW_SDC=$(TILE_VIEWS)/tdr_tile_views.sdc TILE_VIEWS=$(TILE_VIEWS) \
+	  $(call layout_script,flow/tile/views.tcl,$(TILE_VIEWS)/views_$(corner).log,$(TILE_THREADS)) &&) true
+	for corner in $(TILE_CORNERS); do test -s $(TILE_VIEWS)/tdr_tile_$$corner.lib && test -s $(TILE_VIEWS)/tdr_tile_$$corner.spef || exit 1; done
+
+# Timing of the routed tile at each corner, on the views' parasitics
+$(TILE_VIEWS)/timing.log: $(TILE_VIEWS)/tdr_tile.lef flow/tile/timing_final.tcl
+	$(foreach corner,$(TILE_CORNERS),TILE_ODB=$(TILE_RESULTS)/6_final.odb TILE_CORNER=$(corner) TILE_CORNER_LIBS="$(TILE_CORNER_LIBS_$(corner))" \
+	  TILE_SDC=$(TILE_SDC) TILE_SPEF=$(TILE_VIEWS)/tdr_tile_$(corner).spef TILE_REPORT=$(TILE_VIEWS)/timing_$(corner).rpt \
+	  $(call layout_script,flow/tile/timing_final.tcl,$(TILE_VIEWS)/timing_$(corner).log,$(TILE_THREADS)) &&) true
+	grep -h '^Corner' $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/timing_$(corner).log) > $@
+
+# Grid drop at the typical corner, scaled to the workload estimate of 22.5 mW; 0.4% is the tile's
+# share of the drop limit
+TILE_IR := $(TILE_BUILD)/ir
+$(TILE_IR)/passed: $(TILE_VIEWS)/tdr_tile.lef flow/tile/ir.tcl
+	rm -rf $(TILE_IR)
+	mkdir -p $(TILE_IR)
+	TILE_ODB=$(TILE_RESULTS)/6_final.odb TILE_CORNER_LIBS="$(TILE_CORNER_LIBS_typical)" TILE_SDC=$(TILE_SDC) \
+	  TILE_SPEF=$(TILE_VIEWS)/tdr_tile_typical.spef TILE_IR_DIR=$(TILE_IR) TILE_POWER_MW=22.5 TILE_IR_LIMIT_PCT=0.4 \
+	  $(call layout_script,flow/tile/ir.tcl,$(TILE_IR)/ir.log,$(TILE_THREADS))
+	touch $@
 
 # Placement picture, drawn by OpenROAD as the router draws none
 TILE_PICTURE_WIDTH ?= 900
@@ -115,15 +160,17 @@ $(TILE_BUILD)/floorplan.checked: $(TILE_FLOORPLAN)/tdr_tile.def $(TILE_PLACED)/t
 	done
 	touch $@
 
-.PHONY: tile-synth tile-floorplan tile-place tile-picture tile-cts tile-route tile-final tile-ci tile-clean
-.PHONY: tile-floorplan-check tile-equivalence tile-early
+.PHONY: tile-synth tile-floorplan tile-place tile-picture tile-cts tile-route tile-final tile-views tile-ci tile-clean
+.PHONY: tile-floorplan-check tile-equivalence tile-early tile-ir
 tile-synth: $(TILE_NETLIST)
 tile-floorplan: $(TILE_FLOORPLAN)/tdr_tile.def
 tile-place: $(TILE_PLACED)/tdr_tile.def
 tile-picture: $(TILE_PLACED)/tdr_tile.png
 tile-cts: $(TILE_RESULTS)/4_cts.odb
 tile-route: $(TILE_RESULTS)/5_route.odb
-tile-final: $(TILE_RESULTS)/6_final.odb
+tile-final: $(TILE_FINAL)/tdr_tile.def
+tile-views: $(TILE_VIEWS)/tdr_tile.lef $(TILE_VIEWS)/timing.log
+tile-ir: $(TILE_IR)/passed
 tile-floorplan-check: $(TILE_BUILD)/floorplan.checked
 tile-equivalence: $(TILE_EQUIV)/passed
 tile-early: $(TILE_EARLY)/passed
@@ -131,5 +178,5 @@ tile-ci: $(TILE_PLACED)/checked tile-equivalence tile-early tile-floorplan-check
 
 tile-clean:
 	rm -rf $(TILE_BUILD)/synth $(TILE_BUILD)/results $(TILE_BUILD)/logs $(TILE_BUILD)/reports $(TILE_BUILD)/objects
-	rm -rf $(TILE_FLOORPLAN) $(TILE_PLACED) $(TILE_EQUIV) $(TILE_EARLY)
+	rm -rf $(TILE_FLOORPLAN) $(TILE_PLACED) $(TILE_EQUIV) $(TILE_EARLY) $(TILE_FINAL) $(TILE_VIEWS) $(TILE_IR)
 	rm -f $(TILE_BUILD)/*.log $(TILE_BUILD)/*.checked
