@@ -20,12 +20,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Floorplan. Die and core are fixed numbers, so the outline never follows a later netlist. They come
-# from the synthesis of the tile at REMAP_REACH = 4: 8,194 um2 of cells, 15,630 of them flip-flops,
-# each 0.073 um2 larger as SDFH, give 9,333 um2 with scan in place, and about 2,530 taps and end caps
-# add 74 um2. At 52% that is a core of 18,090 um2, and a die 1.6 times as tall as wide around it
-# (margin 1.08 um) puts the core at 105.9 x 170.6 um, or 1,961 sites of 0.054 um by 632 rows of 0.27 um.
-TILE_CORE_SITES ?= 1961
-TILE_CORE_ROWS ?= 632
+# from the synthesis of the tile at REMAP_REACH = 4 (commit of the input-port banks): 8,782 um2 of
+# cells, 15,854 of them flip-flops, each 0.073 um2 larger as SDFH, give 9,939 um2 with scan in place,
+# and about 2,530 taps and end caps add 74 um2. At 52% that is a core of 19,260 um2, and a die 1.6
+# times as tall as wide around it (margin 1.08 um) puts the core at 109.8 x 176.9 um, or 2,033 sites
+# of 0.054 um by 655 rows of 0.27 um (51.6%).
+TILE_CORE_SITES ?= 2033
+TILE_CORE_ROWS ?= 655
 TILE_MARGIN = 1.08
 TILE_CORE_W := $(shell echo "$(TILE_CORE_SITES) * 0.054" | bc -l)
 TILE_CORE_H := $(shell echo "$(TILE_CORE_ROWS) * 0.27" | bc -l)
