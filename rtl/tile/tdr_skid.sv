@@ -197,14 +197,21 @@ module tdr_skid #(
       end
     end
   end else if (OUTPUT_PORT) begin : g_output_banks
+    // Both next values are built from registered and inner signals, and the
+    // port's ready picks one at the last gate before each flip-flop. The skid
+    // entry loads whenever it is free, like the input banks.
+    (* keep *) logic [WIDTH-1:0] taken_next;
+    (* keep *) logic [WIDTH-1:0] held_next;
+
+    assign taken_next = ready_last.load_taken ? main_next : main_data;
+    assign held_next  = ready_last.load_held ? main_next : main_data;
+
     always_ff @(posedge clk) begin
-      if (main_load) begin
-        main_data <= main_next;
-      end
+      main_data <= out_ready ? taken_next : held_next;
     end
 
     always_ff @(posedge clk) begin
-      if (skid_load) begin
+      if (!skid_valid) begin
         skid_data <= in_data;
       end
     end
