@@ -1,9 +1,9 @@
 # Top floorplan check: tile placement, channel widths, spine width and pin sides, read from a DEF.
 # Usage: openroad -exit scripts/check_top_floorplan.tcl, with TOP_CHECK_DEF naming the DEF (default the
-# floorplan's) and TOP_TECH_LEF, TOP_CELL_LEF and TOP_TILE_LEF set as for the flow.
+# floorplan's) and TOP_TECH_LEF, TOP_CELL_LEF, TOP_LVT_CELL_LEF and TOP_TILE_LEF set as for the flow.
 
 set def_file [expr {[info exists ::env(TOP_CHECK_DEF)] ? $::env(TOP_CHECK_DEF) : "$::env(TOP_RESULTS)/2_floorplan.def"}]
-foreach lef [list $::env(TOP_TECH_LEF) $::env(TOP_CELL_LEF) $::env(TOP_TILE_LEF)] {
+foreach lef [list $::env(TOP_TECH_LEF) $::env(TOP_CELL_LEF) $::env(TOP_LVT_CELL_LEF) $::env(TOP_TILE_LEF)] {
     read_lef $lef
 }
 read_def $def_file

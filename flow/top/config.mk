@@ -17,6 +17,14 @@ export TOP_SLOW_LIBS = $(TOP_LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
 export TOP_TYPICAL_LIBS = $(subst _SS_,_TT_,$(TOP_SLOW_LIBS))
 export TOP_FAST_LIBS = $(subst _SS_,_FF_,$(TOP_SLOW_LIBS))
 
+# LVT buffers and inverters for the layout alone, for the clock tree and the spine's long wires.
+# The tile's tree is built from LVT buffers, so a top tree of the same cells keeps its balance to
+# the tiles' insertion delay from the slow corner to the fast one.
+export TOP_LVT_CELL_LEF = $(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+export TOP_LVT_SLOW_LIBS = $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+export TOP_LVT_TYPICAL_LIBS = $(subst _SS_,_TT_,$(TOP_LVT_SLOW_LIBS))
+export TOP_LVT_FAST_LIBS = $(subst _SS_,_FF_,$(TOP_LVT_SLOW_LIBS))
+
 # Tile abstract, from the tile flow
 TOP_TILE_VIEWS ?= $(CURDIR)/$(BUILD)/tile/views
 export TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/tdr_tile.lef
@@ -58,3 +66,24 @@ export TOP_BUMP_PAD_UM = 16
 export TOP_SUPPLY_V = 0.70
 export TOP_TILE_POWER_MW ?= 22
 export TOP_ROUTER_POWER_MW ?= 190
+
+# Clock tree and repair
+# Both corners are loaded together from the tree on, setup repaired at slow and hold at fast.
+export TOP_CORNERS = slow fast
+export TOP_CTS_BUFFERS = BUFx12_ASAP7_75t_L
+export TOP_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
+export TOP_CTS_BUFFER_DISTANCE_UM = 100
+export TOP_HOLD_MARGIN = 10
+
+# Routing
+export TOP_GRT_ADJUSTMENT = 0.25
+export TOP_DRT_END_ITER ?= 64
+
+# Final database
+# Each threshold voltage needs fill of its own beside its cells
+export TOP_FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+    DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+export TOP_FINAL_DEF = $(CURDIR)/$(TOP_BUILD)/final/tdr_top.def
+TOP_FINAL_GDS = $(TOP_BUILD)/final/tdr_top.gds
+TOP_TILE_GDS ?= $(BUILD)/tile/final/tdr_tile.gds
+TOP_CELL_GDS = $(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds

@@ -172,24 +172,71 @@ foreach entry [dict get $groups north] {
 }
 
 # Spine ends
-# The spine's own ports (AXI, clocks, resets, test and scan) sit in the middle of the south end,
-# between the west column's wires and the east column's.
-set south [lsort -integer -index 1 [dict get $groups spine_south]]
-set north [lsort -integer -index 1 [dict get $groups spine_north]]
-set south_west {}
-set south_east {}
-foreach entry $south {
-    lassign $entry bterm rank
-    if {$rank < 20000000000} {
-        lappend south_west $bterm
-    } else {
-        lappend south_east $bterm
-    }
+# The wires of the far tiles (rows 1 and 2) get the upper layers, M7 first and then an even share of
+# M5, and those of the near tiles the rest of M5 and M3, because the far wires run some 400 um and
+# M7 has a third of the resistance of M3. In each group the west column's wires take the west part
+# of the spine and the east column's the east part. The spine's own ports (AXI, clocks, resets,
+# test and scan) sit in the middle of the south end, among the near wires.
+proc by_layer {slots name} {
+    lsearch -all -inline -index 1 $slots $name
 }
+
+proc place_by_reach {far near slots at_y} {
+    set upper [by_layer $slots M7]
+    set middle [by_layer $slots M5]
+    set need [expr {[llength $far] - [llength $upper]}]
+    set rest {}
+    if {$need > 0} {
+        if {$need > [llength $middle]} {
+            error "pins: [llength $far] far wires for [llength $upper] M7 and [llength $middle] M5 tracks"
+        }
+        set step [expr {double([llength $middle]) / $need}]
+        set taken {}
+        for {set i 0} {$i < $need} {incr i} {
+            dict set taken [expr {int($i * $step)}] 1
+        }
+        set index 0
+        foreach slot $middle {
+            if {[dict exists $taken $index]} {
+                lappend upper $slot
+            } else {
+                lappend rest $slot
+            }
+            incr index
+        }
+    } else {
+        set rest $middle
+    }
+    set lower [concat $rest [by_layer $slots M3]]
+    place_spread $far [lsort -integer -index 0 $upper] $at_y
+    place_spread $near [lsort -integer -index 0 $lower] $at_y
+}
+
+# Rank prefixes 1 and 2 are the far tiles of the west and east column, 0 and 3 the near ones
+proc split_by_reach {entries} {
+    set far {}
+    set near_west {}
+    set near_east {}
+    foreach entry [lsort -integer -index 1 $entries] {
+        lassign $entry bterm rank
+        set prefix [expr {$rank / 10000000000}]
+        if {$prefix == 1 || $prefix == 2} {
+            lappend far $bterm
+        } elseif {$prefix == 0} {
+            lappend near_west $bterm
+        } else {
+            lappend near_east $bterm
+        }
+    }
+    list $far $near_west $near_east
+}
+
 set misc [lmap entry [lsort -dictionary -index 0 [lmap entry [dict get $groups misc] {
     list [[lindex $entry 0] getName] [lindex $entry 0] }]] { lindex $entry 1 }]
-place_spread [concat $south_west $misc $south_east] [free_tracks 0] 0
-place_spread [lmap entry $north { lindex $entry 0 }] [free_tracks $die_height] $die_height
+lassign [split_by_reach [dict get $groups spine_south]] far near_west near_east
+place_by_reach $far [concat $near_west $misc $near_east] [free_tracks 0] 0
+lassign [split_by_reach [dict get $groups spine_north]] far near_west near_east
+place_by_reach $far [concat $near_west $near_east] [free_tracks $die_height] $die_height
 
 set unplaced 0
 foreach bterm [$block getBTerms] {

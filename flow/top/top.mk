@@ -7,7 +7,7 @@ export TOP_FLOW
 export TOP_RESULTS = $(CURDIR)/$(TOP_BUILD)/results
 TOP_RTL = $(wildcard rtl/common/*.sv) rtl/tile/tdr_tile.sv $(wildcard rtl/top/*.sv)
 
-.PHONY: top top-ci top-synth top-floorplan top-place top-picture top-early top-ir-grid top-sources top-check-floorplan
+.PHONY: top top-ci top-synth top-floorplan top-place top-cts top-grt top-route top-final top-picture top-early top-ir-grid top-sources top-check-floorplan
 
 # Floorplan, grid-only drop and floorplan check
 top: top-ir-grid top-check-floorplan
@@ -28,6 +28,31 @@ top-place: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/top/place.tcl flow/top/scan_swap.tcl \
         flow/top/scan_stitch.tcl flow/top/config.mk
 	$(call top_layout,place.tcl,3_place)
+
+# Clock tree, constraints again against it, repair at slow and fast
+top-cts: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/cts.tcl flow/top/report.tcl $(TOP_TILE_FAST_LIB)
+	$(call top_layout,cts.tcl,4_cts)
+
+# Global route with no overflow, and repair on its wires; detailed routing starts from it
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/top/grt.tcl flow/top/report.tcl
+	$(call top_layout,grt.tcl,5_1_grt)
+
+# Detailed route
+top-route: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/top/route.tcl
+	$(call top_layout,route.tcl,5_route)
+
+# Final DEF, extracted timing, and the GDS with the tiles' own layout merged in
+top-final: $(TOP_FINAL_GDS)
+$(TOP_FINAL_DEF): $(TOP_RESULTS)/5_route.odb flow/top/final.tcl flow/top/report.tcl
+	$(call top_layout,final.tcl,6_final)
+$(TOP_FINAL_GDS): $(TOP_FINAL_DEF) $(TOP_TILE_GDS) flow/top/merge_gds.py
+	klayout -zz -rd in_def=$(TOP_FINAL_DEF) -rd tech=$(TOP_PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lefs="$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_LVT_CELL_LEF) $(TOP_TILE_LEF)" -rd cells="$(TOP_CELL_GDS)" \
+	    -rd blocks="$(TOP_TILE_GDS)" -rd top=tdr_top -rd out=$@ -r flow/top/merge_gds.py \
+	    > $(TOP_BUILD)/logs/6_merge_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/6_merge_gds.log; exit 1; }
 
 # Placement picture
 TOP_PICTURE_WIDTH ?= 1000
