@@ -31,6 +31,7 @@ module tdr_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 8;
   localparam int AXI_TIMEOUT = 4000;
+  localparam int SWEEP_ROUND_CYCLES = 6000;
 
   // host and far-side behaviour
   localparam int HOST_OFF = 0;
@@ -201,6 +202,8 @@ module tdr_tb;
   int host_beat[PCS];
   bit wr_taken[PCS];
   int rd_ready_pct[PCS];
+  int rd_budget[PCS];
+  bit rd_toggle[PCS];
   int dn_ready_pct[ARRAYS];
 
   up_word up_fifo[ARRAYS][$];
@@ -497,6 +500,8 @@ module tdr_tb;
         if (taken) begin
           model.rd_taken(p, beat);
           rd_beats++;
+          if (rd_budget[p] > 0)
+            rd_budget[p]--;
         end
       end else if (rd_prev_valid[p] && !rd_prev_taken[p] && !model.flush_pending[k])
         fail($sformatf("phy_rd PC %0d", p), "valid fell before the beat was taken");
@@ -611,7 +616,12 @@ module tdr_tb;
 
   task automatic drive_host_reads();
     for (int p = 0; p < PCS; p++)
-      phy_rd_ready[p] = rd_ready_pct[p] >= 100 ? 1'b1 : chance(rd_ready_pct[p]);
+      if (rd_budget[p] >= 0)
+        phy_rd_ready[p] = rd_budget[p] > 0;
+      else if (rd_toggle[p])
+        phy_rd_ready[p] = cycle[0];
+      else
+        phy_rd_ready[p] = rd_ready_pct[p] >= 100 ? 1'b1 : chance(rd_ready_pct[p]);
   endtask
 
   task automatic drive_far_down();
@@ -1166,8 +1176,11 @@ module tdr_tb;
   endtask
 
   task automatic ports_ready();
-    for (int p = 0; p < PCS; p++)
+    for (int p = 0; p < PCS; p++) begin
       rd_ready_pct[p] = 100;
+      rd_budget[p] = -1;
+      rd_toggle[p] = 0;
+    end
     for (int a = 0; a < ARRAYS; a++)
       dn_ready_pct[a] = 100;
   endtask
@@ -1274,14 +1287,6 @@ module tdr_tb;
     faults = '0;
     foreach (list[i])
       faults[list[i]] = 1;
-    return faults;
-  endfunction
-
-  function automatic tsvs_t random_faults(int count, int low, int high);
-    tsvs_t faults;
-    faults = '0;
-    while ($countones(faults) < count)
-      faults[$urandom_range(high, low)] = 1;
     return faults;
   endfunction
 
@@ -1421,29 +1426,84 @@ module tdr_tb;
       fail("bench", "no beat measured");
   endtask
 
-  // Random contention and backpressure on every port, with random steering, DBI and masks. It
-  // reports the random-traffic throughput of the same design review case as the workload.
-  task automatic test_random();
+  // Faults at random TSVs of each counting group of 16 (group 4 is TSVs 64 to 75)
+  function automatic tsvs_t group_faults(int counts[5]);
     tsvs_t faults;
+    faults = '0;
+    for (int g = 0; g < 5; g++) begin
+      int placed;
+      placed = 0;
+      while (placed < counts[g]) begin
+        int j;
+        j = 16 * g + $urandom_range(g == 4 ? 11 : 15);
+        if (!faults[j]) begin
+          faults[j] = 1;
+          placed++;
+        end
+      end
+    end
+    return faults;
+  endfunction
+
+  // Every lane map of every tile goes through the same six MASK writes. Two of them bring
+  // five faults below TSV 76 and must be refused, the others leave four or fewer. The two
+  // refused masks spread their faults over the groups in opposite orders, so a group that is
+  // counted twice or not at all moves one of the verdicts. The last mask stays for traffic,
+  // with fewer than eight faults so that some fault-free TSVs above the last lane stay unused.
+  task automatic map_group_sequence();
+    int counts[6][5];
+    int words[6];
+    counts = '{'{3, 1, 0, 0, 0}, '{0, 0, 1, 0, 0}, '{0, 1, 0, 0, 0}, '{0, 0, 1, 2, 0},
+               '{0, 0, 0, 0, 1}, '{0, 0, 0, 0, 0}};
+    words = '{0, 1, 0, 1, 2, 2};
+    for (int step = 0; step < 6; step++) begin
+      for (int m = 0; m < 8; m++)
+        for (int k = 0; k < TILES; k++) begin
+          tsvs_t word_faults;
+          bit [31:0] value;
+          word_faults = group_faults(counts[step]);
+          if (step == 4)
+            word_faults[79:76] = 4'hF;
+          value = words[step] == 2 ? {16'd0, word_faults[79:64]} : word_faults[32*words[step] +: 32];
+          write_mask_word(k, m / 4, m % 4, words[step], value, 0);
+        end
+      if (step == 1 || step == 4)
+        for (int k = 0; k < TILES; k++)
+          wait_not_busy(k, mask_written_at[k], 1, 0);
+    end
+  endtask
+
+  // Reads every total once the sweep has been round since the spare TSVs last read 1, against
+  // the ones seen at the TSV ports and the flushes counted by the model
+  task automatic check_all_totals(int counted_until);
+    while (cycle < counted_until + SWEEP_ROUND_CYCLES)
+      tick();
+    stop_sweep();
+    for (int k = 0; k < TILES; k++) begin
+      for (int a = 0; a < TILE_ARRAYS; a++)
+        for (int m = 0; m < SPARES; m++)
+          read_expect($sformatf("TOTAL_SPARE tile %0d array %0d monitor %0d", k, a, m), total_spare_addr(k, a, m),
+                      32'(model.spare_ones[k * TILE_ARRAYS + a][m]), OKAY);
+      read_expect($sformatf("TOTAL_FLUSH tile %0d", k), total_flush_addr(k), 32'(model.flush_expect[k]), OKAY);
+    end
+  endtask
+
+  // Random contention and backpressure on every port, with random steering, DBI on every PC in
+  // both directions and a repaired map on every array. It reports the random-traffic throughput
+  // of the same design review case as the workload.
+  task automatic test_random();
     longint dn_start;
     longint rd_start;
+    int spares_quiet;
     power_up();
     for (int k = 0; k < TILES; k++) begin
       tile_disable(k);
       set_steering(k, $urandom(), $urandom());
-      set_dbi(k, 16'($urandom()));
-      faults = random_faults($urandom_range(4, 1), 0, 31);
-      write_mask_word(k, 0, k % 4, 0, faults[31:0], 0);
+      set_dbi(k, 16'hFFFF);
     end
-    for (int k = 0; k < TILES; k++) begin
-      wait_not_busy(k, mask_written_at[k], 1, 0);
-      faults = random_faults($urandom_range(4, 1), 32, 63);
-      write_mask_word(k, 1, (k + 1) % 4, 1, faults[63:32], 0);
-    end
-    for (int k = 0; k < TILES; k++) begin
-      wait_not_busy(k, mask_written_at[k], 1, 0);
+    map_group_sequence();
+    for (int k = 0; k < TILES; k++)
       tile_enable(k);
-    end
     garbage_when_idle = 1;
     tbus_toggle = 0;
     traffic_random(70, 70);
@@ -1452,10 +1512,17 @@ module tdr_tb;
     wait_cycles(400);
     dn_start = dn_beats;
     rd_start = rd_beats;
-    wait_cycles(2000);
+    wait_cycles(1000);
+
+    // spare TSVs low from here, so the sweep collects the totals while the traffic runs on
+    for (int a = 0; a < ARRAYS; a++)
+      spare_fill[a] = FILL_ZERO;
+    spares_quiet = cycle;
+    wait_cycles(1000);
     $display("FIGURE random_write_gbps %0.1f", real'(dn_beats - dn_start) / 2000.0 * 8.0 * 1.125);
     $display("FIGURE random_read_gbps %0.1f", real'(rd_beats - rd_start) / 2000.0 * 8.0 * 1.125);
     drain_all();
+    check_all_totals(spares_quiet);
   endtask
 
   // Lane repair, for the design review cases of a repair locked out by a refused array and of a
@@ -1540,6 +1607,64 @@ module tdr_tb;
       fail("spare totals", "the sweep added nothing while the stuck TSVs were counting");
     read_expect("SPARE_COUNT after clear on read", tile_addr(0, R_SPARE_COUNT + 8 * 1 + 1), 0, OKAY);
     $display("note: spare totals collected by the sweep during traffic: %0d", swept);
+    steer_each_entry();
+  endtask
+
+  // Enable refused for each steering entry alone. On every tile one array is refused and
+  // the steering names it from one entry at a time, every other entry naming a working array.
+  task automatic steer_each_entry();
+    int refused_array[TILES];
+    int working_array[TILES];
+    bit [31:0] saved_word[TILES];
+    for (int k = 0; k < TILES; k++) begin
+      tile_disable(k);
+      refused_array[k] = -1;
+      working_array[k] = -1;
+      for (int a = TILE_ARRAYS - 1; a >= 0; a--)
+        if (!model.tile[k].refused[0][a] && !model.tile[k].refused[1][a]) begin
+          if (working_array[k] < 0)
+            working_array[k] = a;
+          else if (refused_array[k] < 0)
+            refused_array[k] = a;
+        end
+    end
+    for (int k = 0; k < TILES; k++)
+      wait_drained(k);
+    for (int k = 0; k < TILES; k++) begin
+      saved_word[k] = model.tile[k].mask_word[1][refused_array[k]][0];
+      write_mask_word(k, 1, refused_array[k], 0, 32'h0000_001F, 0);
+    end
+    for (int entry = 0; entry < 32; entry++) begin
+      for (int k = 0; k < TILES; k++) begin
+        bit [31:0] value;
+        int position;
+        position = 8 * ((entry / 4) % 4) + 2 * (entry % 4);
+        value = {16{2'(working_array[k])}};
+        value[position +: 2] = 2'(refused_array[k]);
+        if (entry == 16) begin
+          write_expect($sformatf("tile %0d STEER0", k), tile_addr(k, R_STEER0), {16{2'(working_array[k])}}, OKAY);
+          model.tile[k].steer.write(0, {16{2'(working_array[k])}});
+        end else if (entry == 0) begin
+          write_expect($sformatf("tile %0d STEER1", k), tile_addr(k, R_STEER1), {16{2'(working_array[k])}}, OKAY);
+          model.tile[k].steer.write(1, {16{2'(working_array[k])}});
+        end
+        write_expect($sformatf("tile %0d STEER%0d entry %0d", k, entry / 16, entry), tile_addr(k, R_STEER0 + entry / 16),
+                     value, OKAY);
+        model.tile[k].steer.write(entry / 16, value);
+      end
+      for (int k = 0; k < TILES; k++)
+        tile_enable(k);
+    end
+    for (int k = 0; k < TILES; k++) begin
+      check_error(k, 32'h2, "after the refused enables");
+      clear_error(k);
+      write_mask_word(k, 1, refused_array[k], 0, saved_word[k], 0);
+    end
+    for (int k = 0; k < TILES; k++) begin
+      wait_not_busy(k, mask_written_at[k], 1, 0);
+      set_steering(k, 32'h5555_0000, 32'hFFFF_AAAA);
+      tile_enable(k);
+    end
   endtask
 
   // AXI register access, for the design review case of the AXI clock phase (with the netlist
@@ -1968,6 +2093,74 @@ module tdr_tb;
           end
     end
     drain_all();
+    flush_every_pc();
+    drain_all();
+  endtask
+
+  // Flush inside read words on every PC of every tile, in four rounds. In each round two PCs
+  // of each tile have a word stopped by the far side after one to three beats, with the host
+  // ready, and two PCs have several words inside while their host has taken one or three beats
+  // and then holds ready low. The flush must complete both kinds of word with zero beats, which
+  // the second kind takes with ready toggling, and FLUSH_COUNT must count every dropped beat.
+  task automatic flush_every_pc();
+    longint counted[TILES];
+    bit [31:0] count;
+    traffic_off();
+    ports_ready();
+    wait_idle(400, "before the flush rounds");
+    stop_sweep();
+    for (int k = 0; k < TILES; k++) begin
+      read_okay(tile_addr(k, R_FLUSH_COUNT), count);
+      counted[k] = model.flush_expect[k];
+    end
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < TILES; k++)
+        for (int i = 0; i < 2; i++) begin
+          int stopped_pc;
+          int held_pc;
+          int stopped_array;
+          int held_array;
+          stopped_pc = k * TILE_PCS + (2 * round + i) % TILE_PCS;
+          held_pc = k * TILE_PCS + (2 * round + 4 + i) % TILE_PCS;
+          stopped_array = k * TILE_ARRAYS + i;
+          held_array = k * TILE_ARRAYS + 2 + i;
+          up_stop_beat[stopped_array] = 1 + (round + k + i) % 3;
+          push_up_word(stopped_pc, stopped_array);
+          rd_budget[held_pc] = (round + k + i) % 2 == 0 ? 1 : 3;
+          for (int w = 0; w < 4; w++)
+            push_up_word(held_pc, held_array);
+        end
+      wait_cycles(80);
+      for (int k = 0; k < TILES; k++)
+        tile_disable(k);
+      for (int k = 0; k < TILES; k++) begin
+        model.flush_pending[k] = 1;
+        write_expect($sformatf("tile %0d flush, round %0d", k, round), tile_addr(k, R_CTRL), 32'h2, OKAY);
+        flush_request[k] = 1;
+      end
+      wait_cycles(2);
+      for (int a = 0; a < ARRAYS; a++)
+        up_stop_beat[a] = -1;
+      for (int p = 0; p < PCS; p++)
+        if (rd_budget[p] >= 0) begin
+          rd_budget[p] = -1;
+          rd_toggle[p] = 1;
+        end
+      wait_cycles(30);
+      for (int p = 0; p < PCS; p++)
+        if (model.zero_fill[p] != 0 || model.rd_beat[p] != 0)
+          fail($sformatf("phy_rd PC %0d", p), $sformatf("round %0d: word not completed after the flush", round));
+      for (int k = 0; k < TILES; k++) begin
+        read_okay(tile_addr(k, R_FLUSH_COUNT), count);
+        if (counted[k] + longint'(count) != model.flush_expect[k])
+          fail("FLUSH_COUNT", $sformatf("tile %0d round %0d: %0d, expected %0d", k, round, count,
+               model.flush_expect[k] - counted[k]));
+        counted[k] = model.flush_expect[k];
+      end
+      ports_ready();
+      for (int k = 0; k < TILES; k++)
+        tile_enable(k);
+    end
   endtask
 
   // Order, for the design review cases of read order, of a short seq that wraps and of write
@@ -2380,6 +2573,8 @@ module tdr_tb;
       wr_pause_beat[p] = -1;
       wr_bg[p] = -1;
       rd_ready_pct[p] = 100;
+      rd_budget[p] = -1;
+      rd_toggle[p] = 0;
     end
     for (int a = 0; a < ARRAYS; a++) begin
       dn_ready_pct[a] = 100;
