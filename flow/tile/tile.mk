@@ -105,6 +105,56 @@ $(TILE_VIEWS)/timing.log: $(TILE_VIEWS)/tdr_tile.lef flow/tile/timing_final.tcl
 	  $(call layout_script,flow/tile/timing_final.tcl,$(TILE_VIEWS)/timing_$(corner).log,$(TILE_THREADS)) &&) true
 	grep -h '^Corner' $(foreach corner,$(TILE_CORNERS),$(TILE_VIEWS)/timing_$(corner).log) > $@
 
+# Hold repair on a routed tile at all three corners, its own views and timing after it. The source
+# database and its parasitics (one SPEF a corner, %s for the corner's name) can name any routed tile.
+TILE_ECO := $(TILE_BUILD)/eco
+TILE_ECO_SOURCE ?= $(TILE_RESULTS)/6_final.odb
+TILE_ECO_SPEF ?= $(TILE_VIEWS)/tdr_tile_%s.spef
+TILE_ECO_HOLD_MARGIN ?= 2
+TILE_ECO_SETUP_MARGIN ?= 5
+TILE_ECO_DELAY_CELL ?= BUFx2_ASAP7_75t_R
+TILE_ECO_THREADS := 4
+TILE_ECO_FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
+TILE_ECO_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,$(name)=$(shell sed -n 's/^export $(name) = //p' flow/tile/config.mk))
+
+$(TILE_ECO)/tdr_tile.odb: $(TILE_ECO_SOURCE) $(foreach corner,$(TILE_CORNERS),$(subst %s,$(corner),$(TILE_ECO_SPEF))) flow/tile/eco_hold.tcl $(TILE_SDC)
+	mkdir -p $(TILE_ECO)
+	$(foreach corner,$(TILE_CORNERS),TILE_ECO_LIBS_$(corner)="$(TILE_CORNER_LIBS_$(corner))") \
+	  TILE_ECO_SOURCE=$(TILE_ECO_SOURCE) TILE_ECO_SPEF=$(TILE_ECO_SPEF) TILE_SDC=$(TILE_SDC) TILE_ECO_DIR=$(TILE_ECO) \
+	  TILE_ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) TILE_ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) TILE_ECO_DELAY_CELL=$(TILE_ECO_DELAY_CELL) \
+	  TILE_ECO_DONT_USE="$(TILE_FLOW_DONT_USE)" TILE_ECO_FILL_CELLS="$(TILE_ECO_FILL_CELLS)" $(TILE_ECO_LAYERS) \
+	  $(call layout_script,flow/tile/eco_hold.tcl,$(TILE_ECO)/eco.log,$(TILE_ECO_THREADS))
+
+# GDS by the flow's own merge, in a work area of its own
+TILE_ECO_WORK := $(abspath $(TILE_ECO))/flow
+TILE_ECO_RESULTS := $(TILE_ECO_WORK)/results/asap7/tdr_tile/base
+$(TILE_ECO)/tdr_tile.gds: $(TILE_ECO)/tdr_tile.odb
+	mkdir -p $(TILE_ECO_RESULTS) $(TILE_ECO_WORK)/logs/asap7/tdr_tile/base
+	cp $(TILE_ECO)/tdr_tile.def $(TILE_ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/tile/config.mk) \
+	  WORK_HOME=$(TILE_ECO_WORK) $(LAYOUT_FLOW_ARGS) do-gds > $(TILE_ECO)/gds.log 2>&1
+	cp $(TILE_ECO_RESULTS)/6_final.gds $@
+
+TILE_ECO_VIEWS := $(TILE_ECO)/views
+$(TILE_ECO_VIEWS)/tdr_tile.lef: $(TILE_ECO)/tdr_tile.odb flow/tile/views.tcl $(TILE_SDC)
+	rm -rf $(TILE_ECO_VIEWS)
+	mkdir -p $(TILE_ECO_VIEWS)
+	sed '/set_driving_cell/d' $(TILE_SDC) > $(TILE_ECO_VIEWS)/tdr_tile_views.sdc
+	$(foreach corner,$(TILE_CORNERS),TILE_ODB=$< TILE_CORNER=$(corner) TILE_CORNER_LIBS="$(TILE_CORNER_LIBS_$(corner))" \
+	  TILE_VIEW_SDC=$(TILE_ECO_VIEWS)/tdr_tile_views.sdc TILE_VIEWS=$(TILE_ECO_VIEWS) \
+	  $(call layout_script,flow/tile/views.tcl,$(TILE_ECO_VIEWS)/views_$(corner).log,$(TILE_ECO_THREADS)) &&) true
+	for corner in $(TILE_CORNERS); do test -s $(TILE_ECO_VIEWS)/tdr_tile_$$corner.lib && test -s $(TILE_ECO_VIEWS)/tdr_tile_$$corner.spef || exit 1; done
+
+# Timing after the repair, on the new extraction; it fails where setup or hold is missed at any corner
+$(TILE_ECO_VIEWS)/timing.log: $(TILE_ECO_VIEWS)/tdr_tile.lef flow/tile/timing_final.tcl
+	$(foreach corner,$(TILE_CORNERS),TILE_ODB=$(TILE_ECO)/tdr_tile.odb TILE_CORNER=$(corner) TILE_CORNER_LIBS="$(TILE_CORNER_LIBS_$(corner))" \
+	  TILE_SDC=$(TILE_SDC) TILE_SPEF=$(TILE_ECO_VIEWS)/tdr_tile_$(corner).spef TILE_REPORT=$(TILE_ECO_VIEWS)/timing_$(corner).rpt \
+	  $(call layout_script,flow/tile/timing_final.tcl,$(TILE_ECO_VIEWS)/timing_$(corner).log,$(TILE_ECO_THREADS)) &&) true
+	grep -h '^Corner' $(foreach corner,$(TILE_CORNERS),$(TILE_ECO_VIEWS)/timing_$(corner).log) > $@.new
+	test $$(wc -l < $@.new) -eq $(words $(TILE_CORNERS))
+	! grep -E 'WNS -' $@.new
+	mv $@.new $@
+
 # Grid drop at the typical corner, scaled to the workload estimate of 22.5 mW; 0.4% is the tile's
 # share of the drop limit
 TILE_IR := $(TILE_BUILD)/ir
@@ -161,7 +211,7 @@ $(TILE_BUILD)/floorplan.checked: $(TILE_FLOORPLAN)/tdr_tile.def $(TILE_PLACED)/t
 	touch $@
 
 .PHONY: tile-synth tile-floorplan tile-place tile-picture tile-cts tile-route tile-final tile-views tile-ci tile-clean
-.PHONY: tile-floorplan-check tile-equivalence tile-early tile-ir
+.PHONY: tile-floorplan-check tile-equivalence tile-early tile-ir tile-eco
 tile-synth: $(TILE_NETLIST)
 tile-floorplan: $(TILE_FLOORPLAN)/tdr_tile.def
 tile-place: $(TILE_PLACED)/tdr_tile.def
@@ -171,6 +221,7 @@ tile-route: $(TILE_RESULTS)/5_route.odb
 tile-final: $(TILE_FINAL)/tdr_tile.def
 tile-views: $(TILE_VIEWS)/tdr_tile.lef $(TILE_VIEWS)/timing.log
 tile-ir: $(TILE_IR)/passed
+tile-eco: $(TILE_ECO)/tdr_tile.gds $(TILE_ECO_VIEWS)/tdr_tile.lef $(TILE_ECO_VIEWS)/timing.log
 tile-floorplan-check: $(TILE_BUILD)/floorplan.checked
 tile-equivalence: $(TILE_EQUIV)/passed
 tile-early: $(TILE_EARLY)/passed
@@ -178,5 +229,5 @@ tile-ci: $(TILE_PLACED)/checked tile-equivalence tile-early tile-floorplan-check
 
 tile-clean:
 	rm -rf $(TILE_BUILD)/synth $(TILE_BUILD)/results $(TILE_BUILD)/logs $(TILE_BUILD)/reports $(TILE_BUILD)/objects
-	rm -rf $(TILE_FLOORPLAN) $(TILE_PLACED) $(TILE_EQUIV) $(TILE_EARLY) $(TILE_FINAL) $(TILE_VIEWS) $(TILE_IR)
+	rm -rf $(TILE_FLOORPLAN) $(TILE_PLACED) $(TILE_EQUIV) $(TILE_EARLY) $(TILE_FINAL) $(TILE_VIEWS) $(TILE_IR) $(TILE_ECO)
 	rm -f $(TILE_BUILD)/*.log $(TILE_BUILD)/*.checked
