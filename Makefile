@@ -18,7 +18,7 @@ ci:
 
 # Every level from a clean checkout to GDS, then the sign-off command and the project's own checks
 signoff:
-	$(MAKE) tile-final tile-views
+	$(MAKE) tile-final tile-views tile-eco
 	signoff run signoff/tdr_tile.toml -j 8
 	$(MAKE) top-final
 	signoff run signoff/tdr_top.toml -j 8

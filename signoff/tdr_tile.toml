@@ -3,8 +3,8 @@ design = "designs/tdr_tile.json"
 
 [files]
 synth = "build/tile/synth/tdr_tile.v"
-def = "build/tile/final/tdr_tile.def"
-gds = "build/tile/final/tdr_tile.gds"
+def = "build/tile/eco/tdr_tile.def"
+gds = "build/tile/eco/tdr_tile.gds"
 
 [[mode]]
 name = "func"

@@ -36,9 +36,9 @@ load_ff = 3.0
 
 [[macro]]
 name = "tdr_tile"
-lef = "build/tile/views/tdr_tile.lef"
-gds = "build/tile/final/tdr_tile.gds"
-lib = { slow = "build/tile/views/tdr_tile_slow.lib", typical = "build/tile/views/tdr_tile_typical.lib", fast = "build/tile/views/tdr_tile_fast.lib" }
+lef = "build/tile/eco/views/tdr_tile.lef"
+gds = "build/tile/eco/tdr_tile.gds"
+lib = { slow = "build/tile/eco/views/tdr_tile_slow.lib", typical = "build/tile/eco/views/tdr_tile_typical.lib", fast = "build/tile/eco/views/tdr_tile_fast.lib" }
 
 [[crossing]]
 scheme = "reset"

@@ -26,7 +26,7 @@ export TOP_LVT_TYPICAL_LIBS = $(subst _SS_,_TT_,$(TOP_LVT_SLOW_LIBS))
 export TOP_LVT_FAST_LIBS = $(subst _SS_,_FF_,$(TOP_LVT_SLOW_LIBS))
 
 # Tile abstract, from the tile flow
-TOP_TILE_VIEWS ?= $(CURDIR)/$(BUILD)/tile/views
+TOP_TILE_VIEWS ?= $(CURDIR)/$(BUILD)/tile/eco/views
 export TOP_TILE_LEF ?= $(TOP_TILE_VIEWS)/tdr_tile.lef
 export TOP_TILE_SLOW_LIB ?= $(TOP_TILE_VIEWS)/tdr_tile_slow.lib
 export TOP_TILE_TYPICAL_LIB ?= $(TOP_TILE_VIEWS)/tdr_tile_typical.lib
@@ -85,5 +85,5 @@ export TOP_FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_
     DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 export TOP_FINAL_DEF = $(CURDIR)/$(TOP_BUILD)/final/tdr_top.def
 TOP_FINAL_GDS = $(TOP_BUILD)/final/tdr_top.gds
-TOP_TILE_GDS ?= $(BUILD)/tile/final/tdr_tile.gds
+TOP_TILE_GDS ?= $(BUILD)/tile/eco/tdr_tile.gds
 TOP_CELL_GDS = $(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
