@@ -9,7 +9,7 @@ TILES := u_tile0 u_tile1 u_tile2 u_tile3 u_tile4 u_tile5 u_tile6 u_tile7
 # Final files of each level, as its sign-off run leaves them
 TILE_RUN ?= $(BUILD)/signoff/tdr_tile
 TOP_RUN ?= $(BUILD)/signoff/tdr_top
-TILE_FINAL_DEF ?= $(BUILD)/tile/final/tdr_tile.def
+TILE_FINAL_DEF ?= $(BUILD)/tile/eco/tdr_tile.def
 TOP_FINAL_DEF ?= $(BUILD)/top/final/tdr_top.def
 TILE_FINAL_NETLIST ?= $(TILE_RUN)/layout/final.v
 TOP_FINAL_NETLIST ?= $(TOP_RUN)/layout/final.v
