@@ -28,7 +28,7 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - -
      - -
      - 8,357
-     - :doc:`tile_first_synthesis`
+     - ``tile_first_synthesis.rst``
    * - syn-2
      - tile
      - c0959d4
@@ -39,7 +39,7 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - -
      - -
      - 8,194
-     - :doc:`tile_first_synthesis`
+     - ``tile_first_synthesis.rst``
    * - grid-1
      - top
      - 72c866f
@@ -50,7 +50,7 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - -
      - -
      - -
-     - :doc:`top_grid_drop`
+     - ``top_grid_drop.rst``
    * - bench-1
      - top
      - c0959d4
@@ -61,7 +61,7 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - -
      - -
      - -
-     - :doc:`bench_first_runs`
+     - ``bench_first_runs.rst``
    * - place-1
      - tile
      - c0959d4
@@ -72,7 +72,7 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - 0 (global route on the placed database)
      - -
      - 9,333 (with scan flip-flops)
-     - :doc:`tile_first_placement`
+     - ``tile_first_placement.rst``
    * - bench-2
      - top
      - f7c5ac2
@@ -83,4 +83,49 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - -
      - -
      - -
-     - :doc:`bench_first_runs`
+     - ``bench_first_runs.rst``
+
+   * - route-1
+     - tile
+     - 3d48461
+     - routed, views, partial sign-off
+     - -67.2
+     - -92,800
+     - -0.7 (FF)
+     - 7
+     - 0
+     - 11,100
+     - ``tile_route.rst``
+   * - signoff-1
+     - tile
+     - 3ab1d89
+     - routed, whole sign-off run
+     - -1.1
+     - -3.8
+     - -14.0 (FF)
+     - 0
+     - 0
+     - 11,433
+     - ``tile_signoff.rst``
+   * - eco-1
+     - tile
+     - 3ab1d89 + hold ECO
+     - ECO on the routed tile, sign-off slack
+     - -1.4
+     - -5.3
+     - +0.6 (FF)
+     - 0
+     - 0
+     - 11,450
+     - ``tile_signoff.rst``
+   * - top-1
+     - top
+     - 5f18ec8
+     - routed, merged GDS, partial sign-off
+     - -126.7
+     - -104,100
+     - -93.7 (shift, SS)
+     - 0
+     - 0
+     - 11,372
+     - ``top_layout.rst``

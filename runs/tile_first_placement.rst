@@ -56,9 +56,7 @@ region out of it, so a guide is in effect a fence.
 placement                                                             WNS ps    TNS ps     overflow
 ====================================================================  ========  =========  =========
 timing-driven only                                                    -92.8     -28,588    0
-W1, W2, R4, R5 per PC and W4, W5, R1, R2 with lane shifts per array   stopped at global placement: the
-                                                                      other cells were left 72.6% of
-                                                                      their area
+whole W/R and remap strips as regions                                 stopped    -          -
 port-stage registers (W1, R5, W5, R1) in columns of 7.4 and 4.1 um    -79.6     -24,428    not routed
 the same with the gate in front of each D, columns of 9.0 and 5.0 um  -61.2     -840       3,343
 the same, columns of 12 and 7 um                                      -70.9     -11,024    2,057
