@@ -406,8 +406,10 @@ package tdr_model;
         w = new(p, a, wr_words[p] % SEQ_MODULO);
         w.number = wr_words[p];
         wr_words[p]++;
+        // Keep two seq periods, so that a word held back stays in view while its PC's host
+        // streams a full window of younger words behind it
         wr_recent[p].push_back(w);
-        if (wr_recent[p].size() > SEQ_MODULO + 1)
+        if (wr_recent[p].size() > 2 * SEQ_MODULO)
           void'(wr_recent[p].pop_front());
         dn_queue[a][p % TILE_PCS].push_back(w);
         wr_pending[p].push_back(w);

@@ -1411,6 +1411,14 @@ module tdr_tb;
       end
       wait_idle(200, "latency write");
     end
+
+    // Back-to-back words of local PC 2 on array 2
+    tile_disable(0);
+    set_steering(0, 32'h55AA_0000, 32'hFFFF_AAAA);
+    tile_enable(0);
+    send_words(2, 3);
+    wait_idle(200, "latency write burst");
+
     for (int round = 0; round < 16; round++) begin
       for (int k = 0; k < TILES; k++) begin
         int a;
@@ -2169,6 +2177,7 @@ module tdr_tb;
   // framing errors.
   task automatic test_order();
     down_word held_word;
+    down_word window_held[2];
     up_word held;
     up_word younger;
     int start;
@@ -2259,6 +2268,44 @@ module tdr_tb;
       fail("tsv_dn array 25", "no word of local PC 0 waits behind the word window");
     dn_ready_pct[24] = 100;
     wait_idle(300, "word window");
+
+    // Word window again for local PC 1, held at seq 15 on array 0, and for local PC 4, held
+    // on array 3, with their younger words streaming behind on arrays 1 and 2
+    tile_disable(6);
+    set_steering(6, 32'h5555_0404, 32'hFFFF_AAAB);
+    tile_enable(6);
+    if (model.wr_recent[49].size() != 0)
+      send_words(49, (2 * SEQ_MODULO - 2 - model.wr_recent[49][$].seq) % SEQ_MODULO, 1);
+    else
+      send_words(49, SEQ_MODULO - 1, 1);
+    wait_idle_host(49, 200);
+    dn_ready_pct[24] = 0;
+    dn_ready_pct[27] = 0;
+    send_words(49, 1, 0);
+    send_words(52, 1, 0);
+    wait_idle_host(49, 100);
+    wait_idle_host(52, 100);
+    window_held[0] = model.wr_recent[49][$];
+    window_held[1] = model.wr_recent[52][$];
+    if (window_held[0].seq != SEQ_MODULO - 1)
+      fail("bench", $sformatf("word window: held word of local PC 1 has seq %0d", window_held[0].seq));
+    send_words(49, 17, 1);
+    send_words(52, 17, 1);
+    wait_cycles(200);
+    foreach (window_held[i]) begin
+      int p;
+      p = i == 0 ? 49 : 52;
+      if (window_held[i].left_at >= 0)
+        fail($sformatf("tsv_dn array %0d", i == 0 ? 24 : 27), "the held word left although its TSV port was held");
+      if (model.wr_recent[p][$].number - window_held[i].number < SEQ_MODULO)
+        fail("bench", $sformatf("only %0d words of PC %0d taken behind the held one",
+             model.wr_recent[p][$].number - window_held[i].number, p));
+    end
+    if (model.dn_queue[25][1].size() == 0 || model.dn_queue[26][4].size() == 0)
+      fail("tsv_dn arrays 25 and 26", "no word waits behind the word window");
+    dn_ready_pct[24] = 100;
+    dn_ready_pct[27] = 100;
+    wait_idle(300, "word window, PCs 1 and 4");
 
     // tile 7: framing errors, delivered as the count frames them
     begin
