@@ -351,6 +351,13 @@ core at 1.6:1                                          about 82 × 131 um
 measured at first synthesis                            see ``runs/``
 =====================================================  ============
 
+The outline was then set from the synthesis of commit 3ab1d89: 8,782 um2 of
+cells with 15,854 flip-flops give 9,939 um2 with SDFH in place and 74 um2 of
+taps, so 19,260 um2 of core at 52%. At 1.6:1 that is a core of 2,033 sites
+by 655 rows, 109.8 × 176.9 um (19,415 um2, 51.6%), in a die of 111.9 ×
+179.0 um. It is about 1.4 times the estimate in each direction, because the
+tile has twice the estimated cells (Size above).
+
 Sizing with plain flip-flops (DFFHQNx1, 0.29 um2) and swapping them later
 would have cost 11,300 × 0.07 um2, about 800 um2 or 8 points of
 utilization. Until the outline is frozen the floorplan derives it from the
