@@ -5,14 +5,25 @@ The first mutant runs on the passing bench failed at both levels. A mutant chang
 the top (one tile, PC or array) and every instance at the tile level, and the directed cases had
 touched only some tiles.
 
-=============================  ==================  ==================  =======================
-run                            top, all / control  tile, all / control  bench change
-=============================  ==================  ==================  =======================
-commit 3d48461 bench           21/30, 11/20        23/30, pass         none
-commit 8ef5334 bench           pass                24/30, pass         every tile, PC and array
-commit after 8ef5334 (final)   pass (not rerun)    27/30, 17/20        window cases on seq 15
-                                                                        and array 2
-=============================  ==================  ==================  =======================
+.. list-table::
+   :header-rows: 1
+
+   * - bench at commit
+     - top, all / control
+     - tile, all / control
+     - bench change
+   * - 3d48461
+     - 21 of 30, 11 of 20
+     - 23 of 30, passed
+     - none
+   * - 8ef5334
+     - passed
+     - 24 of 30, passed
+     - every tile, PC and array exercised
+   * - the commit after this record's
+     - passed (not rerun)
+     - 27 of 30, 17 of 20
+     - window cases on seq 15 and array 2
 
 The bars are 85% of the 30 drawn over all modules and 70% of the 20 in control logic. The
 remaining tile survivors are not visible at the top, where the tile is tested: the test-bus stage
