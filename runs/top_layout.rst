@@ -75,3 +75,21 @@ Not checked
 The clocks check of the rerun did not report before the run's time limit stopped it. No drc,
 lvs, IR or power run at the top, and no repair in shift mode. The floorplan check was not
 rerun after it was changed to read the LVT LEF. Nobody counted where the hold buffers went.
+
+Rebuilt on the tile's ECO views
+-------------------------------
+
+With the tile outline set from the netlist of commit 3ab1d89 (111.9 x 179.0 um die), the top's die is
+342.0 x 788.6 um with the same 100 um spine and 10.75 um channels. Sign-off's partial run on the
+routed top before the tile's ECO (commit 5f18ec8, run top-1) read:
+
+.. code-block:: text
+
+   PASS  placement, grid, electrical, macros, routing
+   FAIL  slack  setup/func/SS: -0.12667 ns, phy_wr_ecc[383] to u_tile5/phy_wr_ecc[63]; 2250 of 29857 endpoints miss
+                output_setup/func/SS: -0.14172 ns, u_tile1/tsv_dn_lane[304] to tsv_dn_lane[624]; 709 of 8813 endpoints miss
+                hold/shift/SS: -0.093662 ns, axi_araddr[9] to u_axi_slave.ar_address[9]; 76 of 29852 endpoints miss
+
+The top was then rebuilt from the floorplan on the ECO views (``make top-final``); the flow's own
+timing reads -147.6 ps of setup at SS and met hold at both corners. No sign-off run was made on that
+rebuild.
