@@ -9,20 +9,29 @@ passed=0
 failed=0
 failures=()
 
-step() {
+# Counts one finished check and prints its verdict; a failure shows the end of its log
+tally() {
   local name=$1
-  shift
+  local status=$2
+  local label=$3
   local log="$out/$name.log"
-  local start=$SECONDS
-  if "$@" > "$log" 2>&1; then
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - start)) s)"
+    echo "PASS  $label"
   else
     failed=$((failed + 1))
     failures+=("$name")
-    echo "FAIL  $name ($((SECONDS - start)) s), last lines of $log:"
+    echo "FAIL  $label, last lines of $log:"
     tail -n 25 "$log" | sed 's/^/    /'
   fi
+}
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  "$@" > "$out/$name.log" 2>&1
+  tally "$name" $? "$name ($((SECONDS - start)) s)"
 }
 
 # Function at both levels, in the background beside the layout steps
@@ -48,15 +57,8 @@ step top_early make top-ci
 # Collect the background checks
 for index in "${!pids[@]}"; do
   name=${names[$index]}
-  if wait "${pids[$index]}"; then
-    passed=$((passed + 1))
-    echo "PASS  $name"
-  else
-    failed=$((failed + 1))
-    failures+=("$name")
-    echo "FAIL  $name, last lines of $out/$name.log:"
-    tail -n 25 "$out/$name.log" | sed 's/^/    /'
-  fi
+  wait "${pids[$index]}"
+  tally "$name" $? "$name"
   grep -E "^(PASS|FAIL|OPEN) " "$out/$name.log" | sed 's/^/    /'
 done
 
