@@ -37,6 +37,9 @@ equivalence_job = { \
   echo "threads: 6"; \
   } > $(8)
 
+# Hold repair of the tile's ECO pads only the ends that miss the margin
+TILE_ECO_HOLD_OPTIONS = -hold_missed_only
+
 # Layout flow on the router; its own scripts run in the same executable
 LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE)
 # $(call layout_script,SCRIPT,LOG,THREADS)
