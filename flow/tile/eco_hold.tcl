@@ -38,13 +38,14 @@ foreach port [get_ports -filter "direction == input"] {
   set_dont_touch [get_nets -of_objects $port]
 }
 
-# Hold repair. Only ends under the margin are padded: without -hold_missed_only the repair also pads
-# several hundred ends that already meet it, and leaves the worst port paths alone. The setup margin
-# covers the new wires, which the repair only estimates, and the reference pin of the port budgets,
-# which differs between this session and one with a single corner.
+# Hold repair. Only ends under the margin are padded (the router's option for this is in
+# TILE_ECO_HOLD_OPTIONS): otherwise the repair also pads several hundred ends that already meet it,
+# and leaves the worst port paths alone. The setup margin covers the new wires, which the repair
+# only estimates, and the reference pin of the port budgets, which differs between this session and
+# one with a single corner.
 global_route -start_incremental
 set margin $::env(TILE_ECO_HOLD_MARGIN)
-repair_timing -hold -hold_margin $margin -hold_missed_only -setup_margin $::env(TILE_ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $margin {*}$::env(TILE_ECO_HOLD_OPTIONS) -setup_margin $::env(TILE_ECO_SETUP_MARGIN) -verbose
 report_corners "After repair"
 
 # Delay cells where the repair stopped short of the margin
