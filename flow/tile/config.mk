@@ -50,7 +50,14 @@ export TILE_M6_STRAP_PITCH = 5.4
 export TILE_M6_STRAP_OFFSET = 0.513
 
 # Test bus band on the south and north edges, in M5 tracks
-export TILE_TBUS_TRACK_STEP = 2
+export TILE_TBUS_TRACK_STEP = 4
+
+# Test-bus register row, at a quarter of the row's density
+export TILE_TBUS_ROW_DENSITY = 0.25
+
+# Strips of the port stages beside the west and east pins
+export TILE_WEST_STRIP_UM = 16
+export TILE_EAST_STRIP_UM = 10
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -65,6 +72,10 @@ export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/port_buffers.tcl
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL = $(TILE_FLOW_DIR)/place.tcl
+export PRE_DETAIL_PLACE_TCL = $(TILE_FLOW_DIR)/padding.tcl
+export TILE_TBUS_BUFFER_PADDING = 4
+export TILE_TBUS_BUFFER_ROWS = 16
+export TILE_CLOCK_BUFFER_PADDING = 4
 
 # Clock tree and repair. Port budgets follow the built tree, so the constraints are read again after
 # clock tree synthesis and the flow's own repair there is replaced by the hook. The tree is built of
@@ -74,7 +85,12 @@ export PRE_CTS_TCL = $(TILE_FLOW_DIR)/cts_wires.tcl
 export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L -max_skew 25 -max_slew 55 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/cts.tcl
-export HOLD_SLACK_MARGIN = 10
+
+# Hold is repaired here only where it misses by more than 8 ps. The flow's sessions load the slow and
+# fast corners together, and the port budgets then count from one reference register for both, which
+# overstated the port paths' hold misses and filled their slow-corner setup with buffers. The ECO
+# passes repair the rest one corner at a time, as sign-off times it.
+export HOLD_SLACK_MARGIN = -8
 export SETUP_SLACK_MARGIN = 0
 
 export SKIP_REPORT_METRICS = 1

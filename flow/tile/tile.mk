@@ -46,7 +46,7 @@ $(TILE_RESULTS)/1_synth.odb: $(TILE_RESULTS)/1_2_yosys.v
 $(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb flow/tile/config.mk flow/tile/pins.tcl flow/tile/floorplan.tcl flow/tile/scan_swap.tcl flow/tile/pdn.tcl
 	$(TILE_FLOW) do-floorplan
 
-$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb flow/tile/port_buffers.tcl flow/tile/scan_stitch.tcl flow/tile/place.tcl flow/tile/port_buffers_again.tcl
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb flow/tile/port_buffers.tcl flow/tile/padding.tcl flow/tile/scan_stitch.tcl flow/tile/place.tcl flow/tile/port_buffers_again.tcl
 	$(TILE_FLOW) do-place
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/tile/cts_wires.tcl flow/tile/cts.tcl flow/tile/port_buffers_again.tcl
@@ -109,21 +109,42 @@ $(TILE_VIEWS)/timing.log: $(TILE_VIEWS)/tdr_tile.lef flow/tile/timing_final.tcl
 # database and its parasitics (one SPEF a corner, %s for the corner's name) can name any routed tile.
 TILE_ECO := $(TILE_BUILD)/eco
 TILE_ECO_SOURCE ?= $(TILE_RESULTS)/6_final.odb
-TILE_ECO_SPEF ?= $(TILE_VIEWS)/tdr_tile_%s.spef
-TILE_ECO_HOLD_MARGIN ?= 2
-TILE_ECO_SETUP_MARGIN ?= 5
+TILE_ECO_HOLD_MARGIN ?= 4
 TILE_ECO_DELAY_CELL ?= BUFx2_ASAP7_75t_R
+TILE_ECO_CARRY_CELL ?= BUFx2_ASAP7_75t_SL
 TILE_ECO_THREADS := 4
 TILE_ECO_FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 TILE_ECO_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER,$(name)=$(shell sed -n 's/^export $(name) = //p' flow/tile/config.mk))
 
-$(TILE_ECO)/tdr_tile.odb: $(TILE_ECO_SOURCE) $(foreach corner,$(TILE_CORNERS),$(subst %s,$(corner),$(TILE_ECO_SPEF))) flow/tile/eco_hold.tcl $(TILE_SDC)
+# One pass a corner, typical first and slow last, in two rounds: the second takes up what the first
+# left at the fast and typical corners. The setup margins of those passes keep room for the slow
+# corner, where port paths take about twice as long.
+TILE_ECO_SETUP_MARGIN_fast := 100
+TILE_ECO_SETUP_MARGIN_typical := 80
+TILE_ECO_SETUP_MARGIN_slow := 5
+TILE_ECO_CARRY_slow := typical fast
+tile_eco_corner = $(patsubst %1,%,$(patsubst %2,%,$(1)))
+define tile_eco_pass
+$(TILE_ECO)/$(1).odb: $(if $(filter typical1,$(1)),$(TILE_ECO_SOURCE),$(TILE_ECO)/$(2).odb) flow/tile/eco_hold.tcl $(TILE_SDC)
 	mkdir -p $(TILE_ECO)
-	$(foreach corner,$(TILE_CORNERS),TILE_ECO_LIBS_$(corner)="$(TILE_CORNER_LIBS_$(corner))") \
-	  TILE_ECO_SOURCE=$(TILE_ECO_SOURCE) TILE_ECO_SPEF=$(TILE_ECO_SPEF) TILE_SDC=$(TILE_SDC) TILE_ECO_DIR=$(TILE_ECO) \
-	  TILE_ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) TILE_ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN) TILE_ECO_DELAY_CELL=$(TILE_ECO_DELAY_CELL) TILE_ECO_HOLD_OPTIONS="$(TILE_ECO_HOLD_OPTIONS)" \
+	TILE_ECO_CORNER=$(call tile_eco_corner,$(1)) TILE_ECO_LIBS="$(TILE_CORNER_LIBS_$(call tile_eco_corner,$(1)))" \
+	  TILE_ECO_SOURCE=$$< TILE_ECO_OUTPUT=$$@ TILE_SDC=$(TILE_SDC) TILE_ECO_DIR=$(TILE_ECO) \
+	  TILE_ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) TILE_ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN_$(call tile_eco_corner,$(1))) \
+	  TILE_ECO_DELAY_CELL=$(TILE_ECO_DELAY_CELL) TILE_ECO_CARRY="$(TILE_ECO_CARRY_$(call tile_eco_corner,$(1)))" \
+	  TILE_ECO_CARRY_CELL=$(TILE_ECO_CARRY_CELL) TILE_ECO_HOLD_OPTIONS="$(TILE_ECO_HOLD_OPTIONS)" \
 	  TILE_ECO_DONT_USE="$(TILE_FLOW_DONT_USE)" TILE_ECO_FILL_CELLS="$(TILE_ECO_FILL_CELLS)" $(TILE_ECO_LAYERS) \
-	  $(call layout_script,flow/tile/eco_hold.tcl,$(TILE_ECO)/eco.log,$(TILE_ECO_THREADS))
+	  $$(call layout_script,flow/tile/eco_hold.tcl,$(TILE_ECO)/eco_$(1).log,$(TILE_ECO_THREADS))
+endef
+$(eval $(call tile_eco_pass,typical1,))
+$(eval $(call tile_eco_pass,fast1,typical1))
+$(eval $(call tile_eco_pass,slow1,fast1))
+$(eval $(call tile_eco_pass,typical2,slow1))
+$(eval $(call tile_eco_pass,fast2,typical2))
+$(eval $(call tile_eco_pass,slow2,fast2))
+
+$(TILE_ECO)/tdr_tile.odb: $(TILE_ECO)/slow2.odb
+	cp $< $@
+	cp $(TILE_ECO)/slow2.def $(TILE_ECO)/tdr_tile.def
 
 # GDS by the flow's own merge, in a work area of its own
 TILE_ECO_WORK := $(abspath $(TILE_ECO))/flow
