@@ -360,9 +360,17 @@ tile has twice the estimated cells (Size above).
 
 Sizing with plain flip-flops (DFFHQNx1, 0.29 um2) and swapping them later
 would have cost 11,300 × 0.07 um2, about 800 um2 or 8 points of
-utilization. Until the outline is frozen the floorplan derives it from the
-synthesized area at 52% and 1.6:1. The first synthesis sets it before the
-test-bus positions and the top floorplan are fixed.
+utilization. The first synthesis set the outline before the test-bus
+positions and the top floorplan were fixed.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 3ab1d89, and with it the tile outline of 2,033
+sites by 655 rows (core 109.8 × 176.9 um, die 111.9 × 179.0 um), which the
+tile floorplan now sets as fixed numbers. A later RTL change needs a reason
+from a report, a review or a failing test, and is listed here with it. None
+has been made since the freeze.
 
 Tile placement and pins
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,29 +378,38 @@ Tile placement and pins
 The W1, W2, R4 and R5 stages of each PC sit in a west strip, ordered by PC
 from PC0 in the south. The crossbar stages W3 and R3 are in the centre. The
 remap and TSV port stages sit in an east strip by array, array 0 in the
-south. The test bus crosses the tile from south to north in one band on M5
-at the same x on both edges, and its 288 registers sit at mid-height under
-the band, where 288 scan flip-flops fill about 14 placement rows across the
-band. Each half of the bus is then about 65 um long. The ring and scan pins
-are at the south-west corner, and the clock and reset pins are in the middle
-of the south edge.
+south. The registers that take or drive a port are held to the part of the
+strip beside their own pins: W1 and R5 of each PC within 16 um of the west
+edge and its 22 um pin segment, W5 and R1 of each array within 10 um of the
+east edge and its 44 um segment. Left to the placer, they were drawn up to
+70 um towards the crossbars, which cost the port paths about 60 ps of wire.
+
+The test bus crosses the tile from south to north in one band on M5 at the
+same x on both edges, on every fourth free track, so the band is about 61 um
+wide. Its 288 registers sit at mid-height under the band at a quarter of the
+row density (26 rows), and its 288 input buffers are staggered over the 16
+rows above the south edge. These are the only cells that switch every cycle
+of the workload, and packed at half density in a 28 um band they made the
+tile's two worst spots of supply drop. Each half of the bus is about 90 um
+long. The ring and scan pins are at the south-west corner, and the clock and
+reset pins are in the middle of the south edge.
 
 ===================  ==================================  ======  ==================
 edge                 pins                                layers  share of pin slots
 ===================  ==================================  ======  ==================
-west, PHY            1,328 (166 per PC in about 16 um)   M4, M6  56%
-east, TSV            728 (182 per array in about 33 um)  M4, M6  30%
-south, test bus in   288 in a band of about 28 um        M5      34%
-north, test bus out  288, at the south pins' x           M5      34%
+west, PHY            1,328 (166 per PC in about 22 um)   M4, M6  41%
+east, TSV            728 (182 per array in about 44 um)  M4, M6  23%
+south, test bus in   288 in a band of about 61 um        M5      25%
+north, test bus out  288, at the south pins' x           M5      25%
 south-west corner    98 ring, 33 scan                    M3, M5
 south, middle        ``clk``, ``rst_n``                  M5
 ===================  ==================================  ======  ==================
 
-The pin slots count one pin on every second track. Along 131 um, M4 (48 nm
-pitch) and M6 (64 nm) give 2,729 and 2,047 tracks, 2,388 slots in all. Along
-the 82 um south and north edges M5 gives 1,708 tracks, 854 slots. The west
-edge is the dense one, and the power straps on M4 to M6 must leave its pin
-tracks free.
+The pin slots count one pin on every second track of the frozen outline.
+Along 176.9 um, M4 (48 nm pitch) and M6 (64 nm) give 3,685 and 2,764 tracks,
+3,224 slots in all. Along the 109.8 um south and north edges M5 gives 2,287
+tracks, 1,143 slots. The west edge is the dense one, and the power straps on
+M4 to M6 must leave its pin tracks free.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -492,8 +509,8 @@ bump pitch, so each tile sees the bumps at a different offset and the top's
 drop differs from tile to tile. Each level's sign-off IR check holds its own
 share. A project script adds the top's drop at each tile to the tile's drop,
 scales the sum by 1.25 and checks 3% for the worst of the eight tiles. A
-grid-only drop analysis at this current density on the planned die comes
-before the outline is frozen (see ``runs/``).
+grid-only drop analysis at this current density on the planned die came
+before the outline was frozen (run grid-1 in ``runs/``).
 
 Timing budgets
 --------------

@@ -46,13 +46,16 @@ background() {
 pids=()
 names=()
 background top_function signoff run signoff/tdr_top.toml --only lock,design,bench,coverage,mutants --out "$out/top_function" -j 3
-background tile_function signoff run signoff/tdr_tile.toml --only lock,design,bench,mutants --out "$out/tile_function" -j 3
+background tile_function signoff run signoff/tdr_tile.toml --only lock,design,bench,coverage,mutants --out "$out/tile_function" -j 3
 
 # Tile layout through global placement, its checks, equivalence and early sign-off
 step tile_place make tile-ci
 
 # Top synthesis and its constraints on that netlist
 step top_early make top-ci
+
+# No control output unknown after each reset, in four states
+step reset_xcheck make xcheck
 
 # Collect the background checks
 for index in "${!pids[@]}"; do

@@ -25,7 +25,7 @@ tile_view = $(TILE_VIEWS)/tdr_tile_$(if $(filter SS,$(1)),slow,fast).lib
 
 .PHONY: check-scripts check-slvt check-ir-combined check-clock-levels check-flat-timing check-scan-shift \
   check-scan-shift-tile check-scan-shift-top
-check-scripts: check-slvt check-ir-combined check-clock-levels check-flat-timing check-scan-shift
+check-scripts: check-slvt check-ir-combined check-clock-levels check-flat-timing check-scan-shift xcheck
 
 # Runs a check, keeps its log and fails with it
 # $(call logged,LOG,COMMAND)

@@ -52,8 +52,8 @@ export TILE_M6_STRAP_OFFSET = 0.513
 # Test bus band on the south and north edges, in M5 tracks
 export TILE_TBUS_TRACK_STEP = 4
 
-# Test-bus register row, at a quarter of the row's density
-export TILE_TBUS_ROW_DENSITY = 0.25
+# Test-bus register row, at 15% of the rows' density
+export TILE_TBUS_ROW_DENSITY = 0.15
 
 # Strips of the port stages beside the west and east pins
 export TILE_WEST_STRIP_UM = 16

@@ -6,8 +6,9 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tbus_registers {}
+set tbus_bits {}
 foreach bterm [$block getBTerms] {
-  if {![string match {tbus_in*} [$bterm getName]]} continue
+  if {![regexp {^tbus_in\[([0-9]+)\]$} [$bterm getName] -> bit]} continue
   set nets [list [$bterm getNet]]
   while {[llength $nets]} {
     set net [lindex $nets 0]
@@ -18,6 +19,7 @@ foreach bterm [$block getBTerms] {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
         lappend tbus_registers $inst
+        lappend tbus_bits $bit [lindex [$bterm getFirstPinLocation] 1]
       } elseif {[regexp {^(BUF|INV|HB)} $master]} {
         lappend nets [[$inst getFirstOutput] getNet]
       }
@@ -26,7 +28,7 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $tbus_registers] != 288} { utl::error FLW 813 "found [llength $tbus_registers] test-bus registers, not 288" }
 
-# Their row sits at mid-height across the band of the test-bus pins, at a quarter density, since
+# Their row sits at mid-height across the band of the test-bus pins, at 15% density, since
 # these registers toggle every cycle and packed closer they made a hot band in the supply drop
 set pins_x {}
 foreach bterm [$block getBTerms] {
@@ -49,11 +51,21 @@ set core [$block getCoreArea]
 set first_row [expr {int(([$core yMax] - [$core yMin] - $rows * $row_height) / 2 / $row_height)}]
 set y0 [expr {[$core yMin] + $first_row * $row_height}]
 set y1 [expr {$y0 + $rows * $row_height}]
-set region [odb::dbRegion_create $block tbus_row]
-odb::dbBox_create $region $x0 $y0 $x1 $y1
-foreach inst $tbus_registers { $region addInst $inst }
 puts [format "Test-bus row: %d registers in x %.3f to %.3f, y %.3f to %.3f um" [llength $tbus_registers] \
   [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+
+# Each register under its own pins, bit i in row i mod rows of the band, held while the placer runs
+# and legalised after it. Left to the placer in a region of the band, they gathered in its half
+# towards the north pins, with a row of clock buffers on its edge, which made the tile's worst drop.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach inst $tbus_registers {bit pin_x} $tbus_bits {
+  set row [lindex [$block getRows] [expr {$first_row + $bit % $rows}]]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {[$core xMin] + (($pin_x - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [lindex [$row getOrigin] 1]
+  $inst setPlacementStatus FIRM
+}
 
 # Port stages at their pins
 # The registers that take or drive a PHY or TSV port are held to a strip beside that port's pin

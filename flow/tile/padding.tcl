@@ -12,8 +12,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 if {[llength $buffers] != 576} { utl::error FLW 805 "[llength $buffers] test-bus port buffers, not 576" }
 set_placement_padding -instances [get_cells $buffers] -left $padding -right $padding
 
-# The staggered input buffers are legalised with the rest
+# The staggered input buffers and test-bus registers are legalised with the rest
 foreach name $buffers {
   set inst [[ord::get_db_block] findInst $name]
   if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_tbus.* [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
 }
