@@ -19,6 +19,9 @@ endef
 # Limits of the layout tool's own tree builder: 30 ps of skew and 55 ps of slew at the registers
 export TOP_CTS_TOOL_OPTIONS = -max_skew 30 -max_slew 55
 
+# The layout's steps that need laypnr's own commands
+export TOP_TOOL_HOOKS = $(CURDIR)/tools/top_hooks.tcl
+
 # One layout stage: $(call top_layout,SCRIPT,LOG)
 top_layout = mkdir -p $(TOP_BUILD)/logs $(TOP_RESULTS) && \
     $(TOP_LAYOUT_TOOL) -threads $(TOP_THREADS) -no_splash -exit $(TOP_FLOW)/$(1) \
