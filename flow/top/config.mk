@@ -52,10 +52,24 @@ export TOP_END_STRIP_UM = 20
 export TOP_ROWS_HALO_UM = 1.0
 export TOP_TAP_DISTANCE_UM = 25
 
+# Pins
+# Share of the free M7 tracks at each spine end that the longest wires take
+export TOP_PIN_TRACK_SHARE = 0.75
+
 # Placement
 # The layout may add no plain flip-flop without a scan twin, and no clock gate.
 export TOP_FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
 export TOP_PLACE_DENSITY = 0.55
+
+# Repeaters on the spine's through-wires
+# BUFx12f in LVT at about the best spacing for each layer
+export TOP_REPEATER = BUFx12f_ASAP7_75t_L
+export TOP_REPEATER_AT_OUTPUT = BUFx4f_ASAP7_75t_L
+export TOP_REPEATER_SPACING_M3 = 70
+export TOP_REPEATER_SPACING_M5 = 100
+export TOP_REPEATER_SPACING_M7 = 145
+export TOP_REPEATER_FIRST_UM = 10
+export TOP_REPEATER_INNER_LAYERS = M5-M7
 
 # Power grid and bumps
 export TOP_BUMP_PITCH_UM = 50
@@ -73,10 +87,23 @@ export TOP_CORNERS = slow fast
 export TOP_CTS_BUFFERS = BUFx12_ASAP7_75t_L
 export TOP_CTS_ROOT_BUFFER = BUFx12_ASAP7_75t_L
 export TOP_CTS_BUFFER_DISTANCE_UM = 100
-export TOP_HOLD_MARGIN = 10
+# The near tiles' inputs need about 115 ps of hold at FF from their buffers, which costs them 1.7 times
+# as much setup at SS, so the margin is kept small.
+export TOP_HOLD_MARGIN = 5
+export TOP_HOLD_BUFFER_PERCENT = 40
+
+# Tile clocks
+# Buffers put in front of a tile's clock pin until its registers meet the spine's mean arrival, or up to
+# 25 ps later where its inputs from the ports miss by more than its outputs. Registers set 30 ps later
+# still cost the outputs 25 to 45 ps at sign-off and gained the inputs nothing.
+export TOP_TILE_CLOCK_BUFFER = BUFx2_ASAP7_75t_L
+export TOP_TILE_CLOCK_OFFSET_PS = 0
+export TOP_TILE_CLOCK_MAX_BUFFERS = 6
+export TOP_TILE_CLOCK_LATE_LIMIT_PS = 25
 
 # Routing
-export TOP_GRT_ADJUSTMENT = 0.25
+export TOP_GRT_ADJUSTMENT = 0.18
+export TOP_GRT_ADJUSTMENT_M7 = 0.1
 export TOP_DRT_END_ITER ?= 64
 
 # Final database

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] libraries.tcl]
 read_db [results 3_place.odb]
+set_mode func
 read_sdc $::env(TOP_SDC)
 source $::env(TOP_PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(TOP_FLOW_DONT_USE)
@@ -31,11 +32,17 @@ save_stage 4_1_cts_tree
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
+# Tile clocks
+estimate_parasitics -placement
+source [file join [file dirname [info script]] tile_clock.tcl]
+balance_tile_clocks 4_cts -placement
+
 # Repair
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+repair_hold -hold_margin $::env(TOP_HOLD_MARGIN)
+repair_shift_hold -placement
 detailed_placement
 check_placement -verbose
 save_stage 4_cts

@@ -51,3 +51,66 @@ proc save_stage {name} {
     write_db [results $name.odb]
     write_def [results $name.def]
 }
+
+# Router hooks
+# Steps that need the router's own commands are procs hook_NAME in the file that TOP_TOOL_HOOKS names.
+if {[info exists ::env(TOP_TOOL_HOOKS)]} {
+    source $::env(TOP_TOOL_HOOKS)
+}
+
+proc tool_hook {name args} {
+    if {[info commands ::hook_$name] eq ""} {
+        error "no router hook $name: TOP_TOOL_HOOKS must name the file that defines hook_$name"
+    }
+    ::hook_$name {*}$args
+}
+
+# Hold repair
+# The nets of the spine's repeater chains are held for every other repair, and opened for hold repair
+# alone, so that hold buffers can still go on the shortest of them.
+proc repair_hold {args} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} {
+            lappend held [$net getName]
+        }
+    }
+    if {[llength $held]} {
+        unset_dont_touch [get_nets $held]
+    }
+    repair_timing -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) {*}$args
+    if {[llength $held]} {
+        set_dont_touch [get_nets $held]
+    }
+}
+
+# Shift mode
+# The flow's constraints are those of func, in the mode named func, which set_mode must name before
+# they are read. The shift constraints clock the AXI registers from scan_clk through the divider's gate
+# and time the ports against the scan clock's mean, so hold there is repaired with them loaded as a
+# second mode, at the slow and the fast corner.
+proc load_shift_mode {} {
+    set_mode shift
+    foreach corner {slow fast} {
+        set name [string toupper $corner]
+        define_scene shift_$corner -mode shift -liberty [concat $::env(TOP_${name}_LIBS) \
+            $::env(TOP_LVT_${name}_LIBS) $::env(TOP_TILE_${name}_LIB)]
+    }
+    read_sdc $::env(TOP_SHIFT_SDC)
+    set_mode func
+}
+
+proc setup_summary {} {
+    set scene [get_scene slow]
+    format "setup WNS %.1f ps TNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
+}
+
+# Hold in shift mode, then func setup at the slow corner again
+proc repair_shift_hold {estimate} {
+    set before [setup_summary]
+    load_shift_mode
+    estimate_parasitics $estimate
+    repair_hold -hold_margin $::env(TOP_HOLD_MARGIN)
+    puts "shift hold repair: func $before before, [setup_summary] after"
+}

@@ -89,7 +89,8 @@ foreach bterm [$block getBTerms] {
         } else {
             set rank [expr {(($near ? 3 : 2)) * 10000000000 + ($south ? $die_height - $y : $y)}]
         }
-        dict lappend groups [expr {$south ? "spine_south" : "spine_north"}] [list $bterm $rank]
+        set reach [expr {$south ? $y : $die_height - $y}]
+        dict lappend groups [expr {$south ? "spine_south" : "spine_north"}] [list $bterm $rank $reach]
     } else {
         error "pins: $name reaches [$inst getName] at no side edge"
     }
@@ -98,11 +99,16 @@ foreach group [dict keys $groups] {
     puts "pins: [llength [dict get $groups $group]] $group"
 }
 
-# Free tracks across the spine ends
-# Tracks of M3, M5 and M7 that no supply strap blocks at the die edge.
+# Free tracks along the spine ends
+# Tracks of M3, M5 and M7 that no supply strap blocks from the die edge to 30 um inside it. Some M7
+# straps begin a few microns in from the edge, so a track that is free at the edge alone would put
+# its wire on a strap.
 proc free_tracks {at_y} {
     set block [ord::get_db_block]
     set tech [[ord::get_db] getTech]
+    set inward [expr {$at_y == 0 ? [dbu 30.0] : -[dbu 30.0]}]
+    set y_low [expr {min($at_y, $at_y + $inward) - [dbu 1.0]}]
+    set y_high [expr {max($at_y, $at_y + $inward) + [dbu 1.0]}]
     set slots {}
     foreach name {M3 M5 M7} {
         set layer [$tech findLayer $name]
@@ -112,7 +118,7 @@ proc free_tracks {at_y} {
             foreach swire [[$block findNet $net_name] getSWires] {
                 foreach wire [$swire getWires] {
                     if {[$wire isVia] || [$wire getTechLayer] ne $layer} continue
-                    if {[$wire yMin] > $at_y + [dbu 1.0] || [$wire yMax] < $at_y - [dbu 1.0]} continue
+                    if {[$wire yMin] > $y_high || [$wire yMax] < $y_low} continue
                     lappend blocked [list [expr {[$wire xMin] - $keep}] [expr {[$wire xMax] + $keep}]]
                 }
             }
@@ -172,71 +178,50 @@ foreach entry [dict get $groups north] {
 }
 
 # Spine ends
-# The wires of the far tiles (rows 1 and 2) get the upper layers, M7 first and then an even share of
-# M5, and those of the near tiles the rest of M5 and M3, because the far wires run some 400 um and
-# M7 has a third of the resistance of M3. In each group the west column's wires take the west part
-# of the spine and the east column's the east part. The spine's own ports (AXI, clocks, resets,
-# test and scan) sit in the middle of the south end, among the near wires.
+# The layer of each wire goes by its reach along the spine, since M7 has a third of the resistance of
+# M3. The longest wires take M7, up to TOP_PIN_TRACK_SHARE of its free tracks, so that the global
+# route keeps room beside them for the clock and for jogs at the repeaters. The rest are shared
+# between M5 and M3 in proportion to their free tracks, the longer ones on M5. Wires on one layer
+# may cross those on another, so on each layer the west column's wires take the west part of the
+# spine and the east column's the east part, each ordered to leave its tile without crossing. The
+# spine's own ports (AXI, clocks, resets, test and scan) sit in the middle of the south end on M3.
 proc by_layer {slots name} {
     lsearch -all -inline -index 1 $slots $name
 }
 
-proc place_by_reach {far near slots at_y} {
+proc place_by_reach {entries misc slots at_y} {
     set upper [by_layer $slots M7]
     set middle [by_layer $slots M5]
-    set need [expr {[llength $far] - [llength $upper]}]
-    set rest {}
-    if {$need > 0} {
-        if {$need > [llength $middle]} {
-            error "pins: [llength $far] far wires for [llength $upper] M7 and [llength $middle] M5 tracks"
-        }
-        set step [expr {double([llength $middle]) / $need}]
-        set taken {}
-        for {set i 0} {$i < $need} {incr i} {
-            dict set taken [expr {int($i * $step)}] 1
-        }
-        set index 0
-        foreach slot $middle {
-            if {[dict exists $taken $index]} {
-                lappend upper $slot
+    set lower [by_layer $slots M3]
+    set by_reach [lsort -integer -decreasing -index 2 $entries]
+    set upper_count [expr {min([llength $by_reach], int($::env(TOP_PIN_TRACK_SHARE) * [llength $upper]))}]
+    set rest_count [expr {[llength $by_reach] - $upper_count + [llength $misc]}]
+    set middle_count [expr {round(double($rest_count) * [llength $middle] / ([llength $middle] + [llength $lower]))}]
+    set middle_count [expr {min($middle_count, [llength $by_reach] - $upper_count)}]
+    set layers [list \
+        [lrange $by_reach 0 [expr {$upper_count - 1}]] $upper \
+        [lrange $by_reach $upper_count [expr {$upper_count + $middle_count - 1}]] $middle \
+        [lrange $by_reach [expr {$upper_count + $middle_count}] end] $lower]
+    foreach {wires layer_slots} $layers {
+        set west {}
+        set east {}
+        foreach entry [lsort -integer -index 1 $wires] {
+            if {[lindex $entry 1] / 10000000000 <= 1} {
+                lappend west [lindex $entry 0]
             } else {
-                lappend rest $slot
+                lappend east [lindex $entry 0]
             }
-            incr index
         }
-    } else {
-        set rest $middle
+        set ports [concat $west [expr {$layer_slots eq $lower ? $misc : {}}] $east]
+        puts "pins: [llength $ports] at y [microns $at_y] on [lindex $layer_slots 0 1] of [llength $layer_slots] free tracks"
+        place_spread $ports $layer_slots $at_y
     }
-    set lower [concat $rest [by_layer $slots M3]]
-    place_spread $far [lsort -integer -index 0 $upper] $at_y
-    place_spread $near [lsort -integer -index 0 $lower] $at_y
-}
-
-# Rank prefixes 1 and 2 are the far tiles of the west and east column, 0 and 3 the near ones
-proc split_by_reach {entries} {
-    set far {}
-    set near_west {}
-    set near_east {}
-    foreach entry [lsort -integer -index 1 $entries] {
-        lassign $entry bterm rank
-        set prefix [expr {$rank / 10000000000}]
-        if {$prefix == 1 || $prefix == 2} {
-            lappend far $bterm
-        } elseif {$prefix == 0} {
-            lappend near_west $bterm
-        } else {
-            lappend near_east $bterm
-        }
-    }
-    list $far $near_west $near_east
 }
 
 set misc [lmap entry [lsort -dictionary -index 0 [lmap entry [dict get $groups misc] {
     list [[lindex $entry 0] getName] [lindex $entry 0] }]] { lindex $entry 1 }]
-lassign [split_by_reach [dict get $groups spine_south]] far near_west near_east
-place_by_reach $far [concat $near_west $misc $near_east] [free_tracks 0] 0
-lassign [split_by_reach [dict get $groups spine_north]] far near_west near_east
-place_by_reach $far [concat $near_west $near_east] [free_tracks $die_height] $die_height
+place_by_reach [dict get $groups spine_south] $misc [free_tracks 0] 0
+place_by_reach [dict get $groups spine_north] {} [free_tracks $die_height] $die_height
 
 set unplaced 0
 foreach bterm [$block getBTerms] {

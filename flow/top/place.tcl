@@ -14,10 +14,21 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 # Every port that switches gets one, the PHY and TSV ports included, although those only pass from a
 # die edge to a tile pin.
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# Repeater chains on the through-wires
+source [file join [file dirname [info script]] spine_repeaters.tcl]
+tool_hook wire_layers $::env(TOP_REPEATER_INNER_LAYERS) $::spine_inner_wires
 save_stage 3_1_place_buffered
 
 # Global placement
+# The chains stay where they were put while the spine's logic is placed around them.
+foreach cell $::spine_chain_cells {
+    $cell setPlacementStatus FIRM
+}
 global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
+foreach cell $::spine_chain_cells {
+    $cell setPlacementStatus PLACED
+}
 save_stage 3_2_place_gp
 
 # Scan chains

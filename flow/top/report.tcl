@@ -17,8 +17,7 @@ proc stage_report {stage} {
     # Clock at the tiles
     # Late and early rise arrival of clk at each tile pin, beside the mean over the spine's registers.
     if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-        foreach scene [sta::scenes] {
-            set name [$scene name]
+        foreach name $::env(TOP_CORNERS) {
             set line [format "%s corner %s: spine registers mean %.1f ps; tile clk pins" $stage $name \
                 [mean_clock_arrival clk $name]]
             foreach k {0 1 2 3 4 5 6 7} {
@@ -42,5 +41,6 @@ proc stage_report {stage} {
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
     report_design_area >> $report
+    tool_hook failing_paths [results ${stage}_failing.tsv]
     puts [exec grep "^$stage corner" $report]
 }
