@@ -129,3 +129,25 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - 0
      - 11,372
      - ``top_layout.rst``
+   * - signoff-2
+     - tile
+     - 1d0710d
+     - port strips, ECO one corner a pass, whole sign-off run
+     - +1.9
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0
+     - 11,178
+     - ``tile_closure.rst``
+   * - signoff-3
+     - tile
+     - 334f442
+     - test-bus registers under their pins, whole sign-off run with record
+     - +1.9
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 11,261
+     - ``tile_closure.rst``
