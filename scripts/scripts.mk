@@ -13,7 +13,7 @@ TILE_FINAL_DEF ?= $(BUILD)/tile/eco/tdr_tile.def
 TOP_FINAL_DEF ?= $(BUILD)/top/final/tdr_top.def
 TILE_FINAL_NETLIST ?= $(TILE_RUN)/layout/final.v
 TOP_FINAL_NETLIST ?= $(TOP_RUN)/layout/final.v
-TILE_VIEWS ?= $(BUILD)/tile/views
+TILE_VIEWS ?= $(BUILD)/tile/eco/views
 
 # Kit views by corner
 KIT := $(FLOW_HOME)/platforms/asap7
