@@ -50,6 +50,8 @@ export TOP_CHANNEL_UM = 10.8
 export TOP_EDGE_STRIP_UM = 9
 export TOP_END_STRIP_UM = 20
 export TOP_ROWS_HALO_UM = 1.0
+# Keep-outs in front of tile pins closer than this are joined (flow/top/keepouts.tcl)
+export TOP_KEEPOUT_MIN_GAP_UM = 20
 export TOP_TAP_DISTANCE_UM = 25
 
 # Pins

@@ -44,6 +44,9 @@ foreach k {0 1 2 3 4 5 6 7} {
     [$block findInst u_tile$k] setPlacementStatus FIRM
 }
 
+# Keep-outs in front of the tile pins, before the rows are cut
+source [file join [file dirname [info script]] keepouts.tcl]
+
 # Rows and taps
 tapcell -distance $::env(TOP_TAP_DISTANCE_UM) \
     -tapcell_master TAPCELL_ASAP7_75t_R \

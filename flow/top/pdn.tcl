@@ -30,47 +30,7 @@ proc first_strap {centre pitch} {
 set m9_offset [first_strap $bump_x0 $strap_pitch]
 set m8_offset [first_strap $bump_y0 $strap_pitch]
 
-# Keep-outs for the tiles' north and south pins
-# The test bus, ring, scan, clock and reset pins on the tiles' south and north edges are reached
-# straight through the channels and end strips on M5, so no M5 strap may stand in front of them.
-# These blockages steer the grid and are removed once it is built.
-set keepouts {}
-set margin [dbu 1.0]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
-        foreach mpin [[$iterm getMTerm] getMPins] {
-            foreach shape [$mpin getGeometry] {
-                if {[[$shape getTechLayer] getName] ne "M5"} continue
-                set x [expr {[$box xMin] + ([$shape xMin] + [$shape xMax]) / 2}]
-                set y [expr {[$box yMin] + [$shape yMin]}]
-                set reach [dbu [expr {$::env(TOP_END_STRIP_UM) + 1.0}]]
-                if {$y - [$box yMin] < [$box dy] / 2} {
-                    set y0 [expr {max(0, [$box yMin] - $reach)}]
-                    set y1 [$box yMin]
-                } else {
-                    set y0 [$box yMax]
-                    set y1 [expr {min([$die yMax], [$box yMax] + $reach)}]
-                }
-                lappend keepouts [list [expr {$x - $margin}] $y0 [expr {$x + $margin}] $y1]
-            }
-        }
-    }
-}
-set merged {}
-foreach box [lsort -integer -index 1 [lsort -integer -index 0 $keepouts]] {
-    lassign $box x0 y0 x1 y1
-    if {[llength $merged]} {
-        lassign [lindex $merged end] a0 b0 a1 b1
-        if {$b0 == $y0 && $b1 == $y1 && $x0 <= $a1} {
-            lset merged end [list $a0 $b0 [expr {max($a1, $x1)}] $b1]
-            continue
-        }
-    }
-    lappend merged $box
-}
+# M5 keep-outs, from the boxes that keepouts.tcl found in front of the tile pins
 set m5 [$tech findLayer M5]
 set blockages {}
 foreach box $merged {
@@ -186,6 +146,19 @@ foreach k {0 1 2 4 5 6} {
     odb::dbSBox_create [dict get $extension_wires VSS] $m6 [$lower xMin] $vss_y0 [$lower xMax] \
         [expr {$vss_y0 + $m6_width}] STRIPE
     lappend blockages [odb::dbObstruction_create $block $m6 [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]]
+}
+
+# End M6
+# The core M6 pattern leaves its last pair 8.8 um from the north edge and 7 um below the tiles' south
+# edge in the south end strip, and the hold and port buffers packed there dropped up to 2.1% (north
+# end, run top-4 in the run records) and 2.3% (beside tile 0's test-bus band, run top-5). Each end
+# strip gets a pair of its own across the die where the core pattern leaves that gap: 2 um below the
+# tiles in the south end and 2 um from the edge in the north end.
+foreach middle [list [dbu [expr {$::env(TOP_END_STRIP_UM) - 2.0}]] [expr {[$die yMax] - [dbu 2.05]}]] {
+    set vdd_y0 [expr {$middle - $m6_gap / 2 - $m6_width}]
+    set vss_y0 [expr {$middle + $m6_gap / 2}]
+    odb::dbSBox_create [dict get $extension_wires VDD] $m6 0 $vdd_y0 [$die xMax] [expr {$vdd_y0 + $m6_width}] STRIPE
+    odb::dbSBox_create [dict get $extension_wires VSS] $m6 0 $vss_y0 [$die xMax] [expr {$vss_y0 + $m6_width}] STRIPE
 }
 
 # Core grid

@@ -20,7 +20,7 @@ $(TOP_BUILD)/synth/tdr_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl tools/to
 # Floorplan, power grid and pins
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_SDC) flow/top/floorplan.tcl \
-        flow/top/pdn.tcl flow/top/pins.tcl flow/top/libraries.tcl flow/top/config.mk
+        flow/top/keepouts.tcl flow/top/pdn.tcl flow/top/pins.tcl flow/top/libraries.tcl flow/top/config.mk
 	$(call top_layout,floorplan.tcl,2_floorplan)
 
 # Spine placement, port buffers, scan chains and repair
