@@ -64,12 +64,14 @@ export TOP_FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DF
 export TOP_PLACE_DENSITY = 0.55
 
 # Repeaters on the spine's through-wires
-# BUFx12f in LVT at about the best spacing for each layer
+# BUFx12f in LVT at about the best spacing for each layer. The stretches of M7 wires between two
+# repeaters may fall to M5 where M7 is full, and did so for most of their length on the far tiles'
+# wires, at 100 ps for 145 um; M7 wires take a spacing between the two layers' best.
 export TOP_REPEATER = BUFx12f_ASAP7_75t_L
 export TOP_REPEATER_AT_OUTPUT = BUFx4f_ASAP7_75t_L
 export TOP_REPEATER_SPACING_M3 = 70
 export TOP_REPEATER_SPACING_M5 = 100
-export TOP_REPEATER_SPACING_M7 = 145
+export TOP_REPEATER_SPACING_M7 = 120
 export TOP_REPEATER_FIRST_UM = 10
 export TOP_REPEATER_INNER_LAYERS = M5-M7
 
@@ -93,6 +95,13 @@ export TOP_CTS_BUFFER_DISTANCE_UM = 100
 # as much setup at SS, so the margin is kept small.
 export TOP_HOLD_MARGIN = 5
 export TOP_HOLD_BUFFER_PERCENT = 40
+# Hold buffers come from the LVT library: its buffers are 1.65 to 1.69 times slower at SS than at FF,
+# against 1.81 to 1.83 in RVT, so each picosecond of hold at FF costs less setup at SS. These are
+# kept out of hold repair alone.
+export TOP_HOLD_DONT_USE = BUF*_ASAP7_75t_R
+
+# Registers clocked early for their fanout (flow/top/early_launch.tcl): pattern, advance in ps
+export TOP_EARLY_LAUNCH = u_reset_pipeline.master_stage5* 200
 
 # Tile clocks
 # Buffers put in front of a tile's clock pin until its registers meet the spine's mean arrival, or up to

@@ -37,6 +37,9 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] tile_clock.tcl]
 balance_tile_clocks 4_cts -placement
 
+# Registers clocked early for their fanout
+source [file join [file dirname [info script]] early_launch.tcl]
+
 # Repair
 estimate_parasitics -placement
 repair_design

@@ -78,7 +78,14 @@ proc repair_hold {args} {
     if {[llength $held]} {
         unset_dont_touch [get_nets $held]
     }
+    if {$::env(TOP_HOLD_DONT_USE) ne ""} {
+        set_dont_use [get_lib_cells $::env(TOP_HOLD_DONT_USE)]
+    }
     repair_timing -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) {*}$args
+    if {$::env(TOP_HOLD_DONT_USE) ne ""} {
+        unset_dont_use [get_lib_cells $::env(TOP_HOLD_DONT_USE)]
+        set_dont_use $::env(TOP_FLOW_DONT_USE)
+    }
     if {[llength $held]} {
         set_dont_touch [get_nets $held]
     }

@@ -31,7 +31,8 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/top/place.tcl fl
 
 # Clock tree, constraints again against it, repair at slow and fast
 top-cts: $(TOP_RESULTS)/4_cts.odb
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/cts.tcl flow/top/report.tcl $(TOP_TILE_FAST_LIB)
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb flow/top/cts.tcl flow/top/report.tcl flow/top/early_launch.tcl \
+        flow/top/tile_clock.tcl $(TOP_TILE_FAST_LIB)
 	$(call top_layout,cts.tcl,4_cts)
 
 # Global route with no overflow, and repair on its wires; detailed routing starts from it
