@@ -18,14 +18,15 @@ ci:
 
 # Every level from a clean checkout to GDS, then the sign-off command and the project's own checks.
 # Each step runs even when one before it fails, so that one call gives every result; the target fails
-# if any of them did. The top's run takes four threads: at eight it needs more memory than the machine has.
+# if any of them did. Each run writes its figures to runs/signoff.csv. The top's run takes four
+# threads, which keeps its checks within the machine's memory (runs/top_closure.rst).
 SIGNOFF_FAILED = $(BUILD)/signoff.failed
 signoff:
 	mkdir -p $(BUILD) && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) tile-final tile-views tile-eco
-	signoff run signoff/tdr_tile.toml -j 8 || echo tdr_tile >> $(SIGNOFF_FAILED)
+	signoff run signoff/tdr_tile.toml -j 8 --record || echo tdr_tile >> $(SIGNOFF_FAILED)
 	$(MAKE) top-final
-	signoff run signoff/tdr_top.toml -j 4 || echo tdr_top >> $(SIGNOFF_FAILED)
+	signoff run signoff/tdr_top.toml -j 4 --record || echo tdr_top >> $(SIGNOFF_FAILED)
 	$(MAKE) -k check-scripts || echo check-scripts >> $(SIGNOFF_FAILED)
 	@if test -e $(SIGNOFF_FAILED); then echo "failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
 
