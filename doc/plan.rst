@@ -450,6 +450,15 @@ west and east of the columns and about 17 um at the north and south edges for
 the port rows, the die is about 280 × 590 um (estimate, from 82 + 100 + 82
 um across and 4 × 131 + 3 × 12 um up).
 
+In front of each tile's north and south pins (the test-bus band and the ring,
+scan, clock and reset pins) the top's grid leaves M5 out, since those wires
+run straight to the tile on M5, and no row stands there, since a cell there
+would have no strap above it. Keep-outs less than 20 um apart are joined, so
+that no narrow row piece with one or two straps is left between them. Each
+end strip has an M6 pair of its own where the core pattern leaves a gap: 2 um
+below the tiles in the south strip and 2 um from the edge in the north one.
+The drops that led to this are in the run records (top closure).
+
 Power
 -----
 
