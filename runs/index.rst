@@ -151,3 +151,91 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - 0
      - 11,261
      - ``tile_closure.rst``
+   * - top-2
+     - top
+     - bccd157
+     - routed, sign-off slack, ir and more (whole run cut off)
+     - -115.4
+     - -16,620
+     - met
+     - 0
+     - 0
+     - -
+     - ``top_closure.rst``
+   * - top-3
+     - top
+     - bccd157 + row cuts
+     - routed, sign-off slack and ir
+     - -86.9
+     - -41,490
+     - +5.3
+     - 0
+     - 0
+     - -
+     - ``top_closure.rst``
+   * - top-4
+     - top
+     - top-3 + joined keep-outs, LVT hold buffers, 200 um tree
+     - routed, sign-off slack and ir
+     - -85.6
+     - -62,370
+     - +8.3
+     - 0
+     - 0
+     - -
+     - ``top_closure.rst``
+   * - top-5
+     - top
+     - top-4 with the 100 um tree
+     - routed, sign-off slack and ir
+     - -81.7
+     - -11,950
+     - +2.3
+     - 0
+     - 0
+     - -
+     - ``top_closure.rst``
+   * - top-6
+     - top
+     - top-5 + clock port at mid-height
+     - routed, sign-off slack and ir
+     - -92.0
+     - -19,020
+     - +9.3
+     - 0
+     - 0
+     - -
+     - ``top_closure.rst``
+   * - top-7
+     - top
+     - top-5 + north M6 pair, early reset launch
+     - routed, sign-off slack
+     - -97.5
+     - -24,580
+     - +2.5
+     - 0
+     - 0
+     - -
+     - ``top_closure.rst``
+   * - top-8
+     - top
+     - d5b7805
+     - routed, sign-off slack and ir
+     - -69.2
+     - -5,035
+     - +9.7
+     - 0
+     - 0
+     - -
+     - ``top_closure.rst``
+   * - top-9
+     - top
+     - d5b7805, ``make signoff``
+     - whole sign-off run with record
+     - -69.2
+     - -5,035
+     - +9.7
+     - 0
+     - 0
+     - 16,845
+     - ``top_closure.rst``
