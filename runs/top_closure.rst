@@ -116,7 +116,7 @@ folder, about three hours in all. The tile's run gave SIGNOFF PASS again (26 pas
             timed_endpoints=77338 exceptions=8
    SIGNOFF FAIL tdr_top (not signed off): 27 passed; failed: clocks; open: slack
 
-The clocks failure is this session's own: ``early_launch.tcl`` hung the register on a tree net 170 um
+The clocks failure comes from this layout's own change: ``early_launch.tcl`` hung the register on a tree net 170 um
 away with no buffer beside it. It is now in the pending list; the fix is a clock buffer at the
 register on that net, or a nearer tap. ir, drc, lvs, routing, gatesim, levels, power, electrical and
 the rest passed; ``--record`` wrote the top's rows to ``runs/signoff.csv``.
@@ -133,5 +133,5 @@ Not checked
 -----------
 
 The causes of the flat-timing and clock-across-levels failures, and of the four unannotated drivers,
-were not read in this session. The flat run reads setup 30 ps worse than sign-off's view of the
+were not read for this record. The flat run reads setup 30 ps worse than sign-off's view of the
 top; that difference was not traced.
