@@ -63,10 +63,35 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 }
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
 if {![info exists partial]} { set partial 0 }
-if {$unannotated + $partial > 0} {
-  puts "FAIL annotation $mode $corner: $unannotated unannotated and $partial partially annotated drivers"
-  set failed 1
+
+# A driver whose net has no load has no wire to extract, such as an adder's unused carry, so it
+# is listed and left out of the count
+if {![regexp {Found \d+ unannotated drivers\.?(.*?)(Found|$)} $annotation -> block]} {
+  puts "FAIL flat timing: no list of unannotated drivers"
+  exit 1
 }
+set listed [regexp -all -inline {\n +(\S+/\S+)} $block]
+set unloaded 0
+foreach {match pin_name} $listed {
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    puts "FAIL flat timing: unannotated driver $pin_name is not a pin"
+    exit 1
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"]
+  if {[llength $loads] == 0 && [llength [get_ports -quiet -of_objects [get_nets -quiet -of_objects $pin]]] == 0} {
+    incr unloaded
+    puts $report "unannotated driver without a load: $pin_name"
+  }
+}
+if {[llength $listed] / 2 != $unannotated} {
+  puts "FAIL flat timing: [expr {[llength $listed] / 2}] unannotated drivers listed for a count of $unannotated"
+  exit 1
+}
+puts [format "%-4s annotation %s %s: %d unannotated drivers without a load, %d with" \
+  [expr {$unannotated - $unloaded ? "FAIL" : "ok"}] $mode $corner $unloaded [expr {$unannotated - $unloaded}]]
+puts [format "%-4s annotation %s %s: %d partially annotated drivers" [expr {$partial ? "FAIL" : "ok"}] $mode $corner $partial]
+if {$unannotated - $unloaded + $partial > 0} { set failed 1 }
 
 # Worst and total negative slack
 foreach check $checks {
