@@ -96,6 +96,18 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
     set_false_path -setup -from [get_ports scan_en]
 }
 
+# Scan hops between tiles
+# A tile's scan_in pins reach only the scan inputs of the first flip-flops of its chains, which take
+# them only while scan_en is high, and this mode holds scan_en low. The proof: the tile's RTL leaves
+# scan_in unread (its chains are stitched in the layout), and sign-off's equivalence check proves the
+# routed tile's netlist equal to that RTL with scan_en held at 0, so no register or output of a tile
+# depends on scan_in in this mode. The hop from one tile's last flip-flop through the channel to the
+# next tile's first is therefore given two cycles here, which keeps it bounded; shift mode times it at
+# its own period, and its hold check stays at the same edge as every other path's. The paths are named
+# through the pins, which flat timing also finds inside the tiles' netlists.
+set_multicycle_path 2 -setup -through [get_pins u_tile*/scan_in*]
+set_multicycle_path 1 -hold -through [get_pins u_tile*/scan_in*]
+
 # Asynchronous resets
 # Each reset is synchronized in its own clock, so it has no cycle to meet. The bound keeps its wire
 # and buffers within one core cycle of every synchronizer, and its hold check is dropped.
