@@ -73,7 +73,9 @@ export TOP_REPEATER_SPACING_M3 = 70
 export TOP_REPEATER_SPACING_M5 = 100
 export TOP_REPEATER_SPACING_M7 = 120
 export TOP_REPEATER_FIRST_UM = 10
-export TOP_REPEATER_INNER_LAYERS = M5-M7
+export TOP_REPEATER_INNER_LAYERS = M6-M7
+# The M5 and M3 ports' wires keep off M7, which the longest wires need (spine_repeaters.tcl)
+export TOP_REPEATER_LOWER_LAYERS = M2-M6
 
 # Power grid and bumps
 export TOP_BUMP_PITCH_UM = 50
@@ -94,14 +96,23 @@ export TOP_CTS_BUFFER_DISTANCE_UM = 100
 # The near tiles' inputs need about 115 ps of hold at FF from their buffers, which costs them 1.7 times
 # as much setup at SS, so the margin is kept small.
 export TOP_HOLD_MARGIN = 5
+# An end that misses the margin is repaired this much past it; ends that meet it are left alone
+export TOP_HOLD_BEYOND = 2
+export TOP_SHIFT_HOLD_MARGIN = 12
 export TOP_HOLD_BUFFER_PERCENT = 40
 # Hold buffers come from the LVT library: its buffers are 1.65 to 1.69 times slower at SS than at FF,
 # against 1.81 to 1.83 in RVT, so each picosecond of hold at FF costs less setup at SS. These are
 # kept out of hold repair alone.
 export TOP_HOLD_DONT_USE = BUF*_ASAP7_75t_R
 
-# Registers clocked early for their fanout (flow/top/early_launch.tcl): pattern, advance in ps
-export TOP_EARLY_LAUNCH = u_reset_pipeline.master_stage5* 200
+# Registers clocked early for their fanout (flow/top/early_launch.tcl): pattern, advance in ps. The
+# divider's clock gate takes every clk_axi register with it, for the AXI slave's paths into the ring
+# master. A negative advance clocks a register later, through delay buffers beside it: the ring
+# master's total selects, which take the sweep and AXI commands from across the spine. A register
+# further than TOP_EARLY_LAUNCH_BUFFER_UM from its new clock net's driver gets a clock buffer beside it.
+export TOP_EARLY_LAUNCH = u_reset_pipeline.master_stage5* 200 u_clock_divider.u_clock_gate.u_icg 60 \
+    u_ring_master.total_tile* -60 u_ring_master.total_counter* -60
+export TOP_EARLY_LAUNCH_BUFFER_UM = 25
 
 # Tile clocks
 # Buffers put in front of a tile's clock pin until its registers meet the spine's mean arrival, or up to
@@ -111,6 +122,7 @@ export TOP_TILE_CLOCK_BUFFER = BUFx2_ASAP7_75t_L
 export TOP_TILE_CLOCK_OFFSET_PS = 0
 export TOP_TILE_CLOCK_MAX_BUFFERS = 6
 export TOP_TILE_CLOCK_LATE_LIMIT_PS = 25
+export TOP_TILE_CLOCK_TOLERANCE_PS = 20
 
 # Routing
 export TOP_GRT_ADJUSTMENT = 0.18

@@ -81,7 +81,7 @@ proc repair_hold {args} {
     if {$::env(TOP_HOLD_DONT_USE) ne ""} {
         set_dont_use [get_lib_cells $::env(TOP_HOLD_DONT_USE)]
     }
-    repair_timing -hold -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) {*}$args
+    tool_hook hold_repair -max_buffer_percent $::env(TOP_HOLD_BUFFER_PERCENT) {*}$args
     if {$::env(TOP_HOLD_DONT_USE) ne ""} {
         unset_dont_use [get_lib_cells $::env(TOP_HOLD_DONT_USE)]
         set_dont_use $::env(TOP_FLOW_DONT_USE)
@@ -114,10 +114,13 @@ proc setup_summary {} {
 }
 
 # Hold in shift mode, then func setup at the slow corner again
+# The repair after routing sees func alone, and repairs here leave ends that meet the margin as they
+# are, so shift mode keeps a wider margin of its own (TOP_SHIFT_HOLD_MARGIN): with the func margin,
+# three shift ends missed by up to 2 ps at sign-off (run top-14).
 proc repair_shift_hold {estimate} {
     set before [setup_summary]
     load_shift_mode
     estimate_parasitics $estimate
-    repair_hold -hold_margin $::env(TOP_HOLD_MARGIN)
+    repair_hold -hold_margin $::env(TOP_SHIFT_HOLD_MARGIN)
     puts "shift hold repair: func $before before, [setup_summary] after"
 }

@@ -18,6 +18,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 # Repeater chains on the through-wires
 source [file join [file dirname [info script]] spine_repeaters.tcl]
 tool_hook wire_layers $::env(TOP_REPEATER_INNER_LAYERS) $::spine_inner_wires
+tool_hook wire_layers $::env(TOP_REPEATER_LOWER_LAYERS) $::spine_lower_wires
 save_stage 3_1_place_buffered
 
 # Global placement

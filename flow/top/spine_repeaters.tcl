@@ -47,6 +47,7 @@ proc point_along {route distance} {
 # of the port budget by up to 170 ps. Hold repair alone may add to its nets.
 set ::spine_chain_cells {}
 set ::spine_inner_wires {}
+set ::spine_lower_wires {}
 set wires 0
 set added 0
 foreach bterm [$block getBTerms] {
@@ -158,6 +159,18 @@ foreach bterm [$block getBTerms] {
     # the global route does not hand them to M3 where M7 is full. The stretches that meet a port buffer
     # or a tile pin stay free: with every stretch held, the detailed route began with over 400,000
     # violations and did not close.
+    #
+    # The wires of M5 and M3 ports keep off M7 (TOP_REPEATER_LOWER_LAYERS), past the port net. Left
+    # free, they took 263 mm of M7 against the M7 wires' own 377 mm, and pushed the M7 wires, which
+    # are the longest, onto M5 for 302 mm: the far tiles' inputs ran four fifths of each stretch on M5
+    # and missed by up to 57 ps at sign-off (run top-9).
+    if {$port_layer ne "M7"} {
+        foreach net_name [lsort -unique $nets] {
+            if {[llength [[$block findNet $net_name] getBTerms]] == 0} {
+                lappend ::spine_lower_wires $net_name
+            }
+        }
+    }
     if {$port_layer eq "M7"} {
         foreach net_name [lsort -unique $nets] {
             set inner 1
@@ -173,4 +186,5 @@ foreach bterm [$block getBTerms] {
     }
     incr wires
 }
-puts "spine repeaters: $wires wires, $added repeaters, [llength $::spine_inner_wires] stretches between repeaters on M7 wires"
+puts "spine repeaters: $wires wires, $added repeaters, [llength $::spine_inner_wires] stretches between repeaters on M7 wires,\
+    [llength $::spine_lower_wires] stretches of M5 and M3 wires"

@@ -41,8 +41,12 @@ proc tile_port_slacks {name} {
 # Delay on a tile's clock pin
 # The tree builder left the tiles' registers up to 35 ps early against the spine's mean, and the global
 # route moved the tiles apart. Each early tile gets buffers in front of its clock pin until its registers
-# meet the mean plus TOP_TILE_CLOCK_OFFSET_PS, or, where its port inputs miss by more than its outputs,
-# until the two slacks meet, up to TOP_TILE_CLOCK_LATE_LIMIT_PS. A late tile is left as it is.
+# meet the mean plus TOP_TILE_CLOCK_OFFSET_PS, or, where its port inputs miss and by more than its
+# outputs, until the two slacks meet, up to TOP_TILE_CLOCK_LATE_LIMIT_PS. A late tile is left as it is.
+# A tile whose inputs meet setup is not made later for them: at the die's ends that only added to the
+# hold buffers on its short input wires (about 25,000 of them at the clock tree stage). A tile up to
+# TOP_TILE_CLOCK_TOLERANCE_PS early is left too: one buffer and its wire add some 35 ps, and on the
+# global route such a buffer put tile 4 34 ps late, with hold buffers on all its inputs (run top-16).
 proc balance_tile_clocks {stage estimate} {
     set block [ord::get_db_block]
     set insertion [tile_insertion]
@@ -58,14 +62,14 @@ proc balance_tile_clocks {stage estimate} {
             set offset [expr {$arrival + $insertion - $mean}]
             set target $::env(TOP_TILE_CLOCK_OFFSET_PS)
             lassign [tile_port_slacks [$inst getName]] in_slack out_slack
-            if {$in_slack ne "none" && $out_slack ne "none" && $in_slack < $out_slack} {
+            if {$in_slack ne "none" && $out_slack ne "none" && $in_slack < 0 && $in_slack < $out_slack} {
                 set target [expr {max($target, min($::env(TOP_TILE_CLOCK_LATE_LIMIT_PS), \
                     $offset + ($out_slack - $in_slack) / 2))}]
             }
             if {$added > 0} {
                 set step [expr {max(5.0, $arrival - $last)}]
             }
-            if {$target - $offset < $step / 2} break
+            if {$target - $offset < max($step / 2, $::env(TOP_TILE_CLOCK_TOLERANCE_PS))} break
             set pin_box [[$block findITerm $pin] getBBox]
             set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
             set y [microns [expr {[$pin_box yMin] - [dbu 1.5]}]]
