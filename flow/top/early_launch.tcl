@@ -11,9 +11,9 @@
 # is repaired afterwards, with the rest.
 #
 # A negative advance clocks a register later through delay buffers beside it, for paths that reach
-# it late from far away while its own paths have time to spare: the ring master's total selects take the sweep and AXI commands
-# through about 400 ps of wire across the spine and missed by up to 55 ps at sign-off (run top-9),
-# while the counter read mux behind them had 139 ps to spare.
+# it late from far away while its own paths have time to spare: the ring master's total selects
+# take the sweep and AXI commands through about 400 ps of wire across the spine and missed by up to
+# 55 ps at sign-off (run top-9), while the counter read mux behind them had 139 ps to spare.
 #
 # The nearest such net lay 170 um from the reset register (run top-9), and its clock pin, hung on that
 # wire alone, saw 90 ps of slew at TT against sign-off's 60. A register more than
