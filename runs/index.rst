@@ -239,3 +239,124 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - 0
      - 16,845
      - ``top_closure.rst``
+   * - top-10
+     - top
+     - uncommitted, top-9 + moved chains, clock moves, scan-hop cycles
+     - routed, sign-off slack
+     - -366.6
+     - -50,250
+     - not read
+     - 0
+     - -
+     - -
+     - ``top_closure_2.rst``
+   * - top-11
+     - top
+     - uncommitted, top-10 + M7 kept for M7 wires
+     - routed, sign-off slack
+     - -67.1
+     - -6,052
+     - met
+     - 0
+     - -
+     - -
+     - ``top_closure_2.rst``
+   * - top-12
+     - top
+     - uncommitted, top-11 + hold repair without padding, late total selects
+     - routed, sign-off slack
+     - -63.4
+     - -7,933
+     - -0.8 (shift)
+     - 0
+     - -
+     - -
+     - ``top_closure_2.rst``
+   * - top-13
+     - top
+     - uncommitted, top-12 without moved chains
+     - routed, sign-off slack
+     - -59.4
+     - -4,064
+     - met
+     - 0
+     - -
+     - -
+     - ``top_closure_2.rst``
+   * - top-14
+     - top
+     - uncommitted, top-13 + near tiles not made late
+     - routed, sign-off slack
+     - -66.7
+     - -4,016
+     - -2.0 (shift)
+     - 0
+     - -
+     - -
+     - ``top_closure_2.rst``
+   * - top-15
+     - top
+     - uncommitted, top-14 + spaced rule on 449 far inputs
+     - detailed route did not converge, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_closure_2.rst``
+   * - top-16
+     - top
+     - uncommitted, top-14 + 105 um M7 spacing, shift mode after routing
+     - flow final only
+     - -136.6 (flow)
+     - -14,918 (flow)
+     - -
+     - -
+     - -
+     - -
+     - ``top_closure_2.rst``
+   * - top-17
+     - top
+     - uncommitted, top-14 + 100 um M7 spacing, tolerance, shift margin
+     - routed, sign-off slack
+     - -76.3
+     - -12,070
+     - -11.4 (shift)
+     - 0
+     - -
+     - -
+     - ``top_closure_2.rst``
+   * - top-18
+     - top
+     - e60c104
+     - routed, sign-off slack
+     - -68.2
+     - -8,049
+     - +9.2
+     - 0
+     - -
+     - -
+     - ``top_closure_2.rst``
+   * - top-19
+     - top
+     - uncommitted, top-18 + router timing aimed at sign-off
+     - clock tree, stopped
+     - -256 (flow)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_closure_2.rst``
+   * - top-20
+     - top
+     - e60c104, top steps of ``make signoff``
+     - whole sign-off run with record, project checks
+     - -68.2
+     - -8,049
+     - +9.2
+     - 0
+     - see record
+     - -
+     - ``top_closure_2.rst``
