@@ -357,6 +357,6 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - -8,049
      - +9.2
      - 0
-     - see record
-     - -
+     - 0
+     - 14,528
      - ``top_closure_2.rst``

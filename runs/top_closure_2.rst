@@ -134,5 +134,7 @@ both modes at both corners, every hop between tiles met (setup +101.9 ps at wors
 driver annotated. Its annotation check was seen to fail on a tile SPEF with one net taken out
 (8 drivers with loads unannotated).
 
-Not checked: the run's drc, levels, goals and faults items had not reported when this record was
-written; the section below lists what they gave, where they finished in time.
+The last items finished after that: drc PASS (3 of 3), levels PASS, goals PASS, and the verdict
+``SIGNOFF FAIL tdr_top (not signed off): 27 passed; failed: clocks; open: slack``. Figures:
+cell_area_um2=14528, power_mw=393.09, setup_slack_ns=-0.06817, hold_slack_ns=0.009248
+(``--record`` wrote them to ``runs/signoff.csv``).
