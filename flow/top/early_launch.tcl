@@ -65,7 +65,7 @@ proc launch_early {pattern advance} {
             if {![$iterm isOutputSignal]} continue
             set arrival [clock_arrival_slow [$inst getName]/[[$iterm getMTerm] getName]]
             if {$arrival ne ""} {
-                lappend taps [list [$iterm getNet] $arrival [$inst getLocation]]
+                lappend taps [list [$iterm getNet] $arrival [$inst getLocation] [clock_source [$iterm getNet]]]
             }
         }
     }
@@ -73,7 +73,6 @@ proc launch_early {pattern advance} {
         set name [get_full_name $cell]
         set inst [$block findInst $name]
         set clock_iterm [$inst findITerm CLK]
-        set source [clock_source [$clock_iterm getNet]]
         set arrival [clock_arrival_slow $name/CLK]
         set target [expr {$arrival - $advance}]
         lassign [$inst getLocation] x y
@@ -94,11 +93,12 @@ proc launch_early {pattern advance} {
             continue
         }
         # The nearest tap from 20 ps before to 30 ps after the target, else the one nearest the target
+        set source [clock_source [$clock_iterm getNet]]
         set best {}
         foreach tap $taps {
-            lassign $tap net tap_arrival location
+            lassign $tap net tap_arrival location tap_source
             # Only the register's own tree: a gated branch would stop its clock
-            if {[clock_source $net] ne $source} continue
+            if {$tap_source ne $source} continue
             set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
             set far [expr {$tap_arrival < $target - 20.0 || $tap_arrival > $target + 30.0}]
             set key [list $far [expr {$far ? abs($tap_arrival - $target) : $distance}]]

@@ -170,8 +170,7 @@ foreach bterm [$block getBTerms] {
                 lappend ::spine_lower_wires $net_name
             }
         }
-    }
-    if {$port_layer eq "M7"} {
+    } else {
         foreach net_name [lsort -unique $nets] {
             set inner 1
             foreach iterm [[$block findNet $net_name] getITerms] {
