@@ -106,6 +106,10 @@ than sign-off does, so its repairs after routing do not see them.
 Sign-off (top-20)
 -----------------
 
+.. image:: pictures/top_final.png
+   :width: 250
+   :alt: top of run top-20, the spine's blocks and port buffers coloured
+
 Commit e60c104, built by ``make top-final`` into an empty top build folder beside the tile build of
 run top-9 (whose inputs had not changed), then the top's sign-off run with ``--record`` and ``make
 check-scripts``. The layout came out as top-18's, as the flow repeats exactly.
