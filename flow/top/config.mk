@@ -24,6 +24,12 @@ export TOP_LVT_CELL_LEF = $(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.le
 export TOP_LVT_SLOW_LIBS = $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
 export TOP_LVT_TYPICAL_LIBS = $(subst _SS_,_TT_,$(TOP_LVT_SLOW_LIBS))
 export TOP_LVT_FAST_LIBS = $(subst _SS_,_FF_,$(TOP_LVT_SLOW_LIBS))
+# SLVT buffers for the repeater chains of the longest through-wires alone (TOP_REPEATER_LONG); every
+# repair keeps off them (TOP_FLOW_DONT_USE)
+export TOP_SLVT_CELL_LEF = $(TOP_PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export TOP_SLVT_SLOW_LIBS = $(TOP_LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
+export TOP_SLVT_TYPICAL_LIBS = $(subst _SS_,_TT_,$(TOP_SLVT_SLOW_LIBS))
+export TOP_SLVT_FAST_LIBS = $(subst _SS_,_FF_,$(TOP_SLVT_SLOW_LIBS))
 
 # Tile abstract, from the tile flow
 TOP_TILE_VIEWS ?= $(CURDIR)/$(BUILD)/tile/eco/views
@@ -63,7 +69,7 @@ export TOP_ISOLATED_WIRES = 200
 
 # Placement
 # The layout may add no plain flip-flop without a scan twin, and no clock gate.
-export TOP_FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+export TOP_FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* *_ASAP7_75t_SL
 export TOP_PLACE_DENSITY = 0.55
 
 # Repeaters on the spine's through-wires
@@ -77,6 +83,13 @@ export TOP_REPEATER_SPACING_M5 = 100
 export TOP_REPEATER_SPACING_M7 = 120
 export TOP_REPEATER_FIRST_UM = 10
 export TOP_REPEATER_INNER_LAYERS = M6-M7
+# The chains of wires longer than TOP_REPEATER_LONG_UM, from a far tile's pin to its port, are built
+# from TOP_REPEATER_LONG, their input port buffers too. On sign-off's parasitics of run top-34, the
+# 189 PHY inputs of tiles 5 and 6 that missed setup went from -57.9 to -38.9 ps at worst with SLVT
+# in place of LVT in their chains (a typical far input of three stretches by 25 ps), and 51 missed.
+# The nearest far-tile pin lies 210 um from its spine end, the furthest near-tile pin 300 um.
+export TOP_REPEATER_LONG = BUFx12f_ASAP7_75t_SL
+export TOP_REPEATER_LONG_UM = 240
 # The M5 and M3 ports' wires keep off M7, which the longest wires need (spine_repeaters.tcl)
 export TOP_REPEATER_LOWER_LAYERS = M2-M6
 
@@ -147,9 +160,9 @@ export TOP_DRT_END_ITER ?= 64
 
 # Final database
 # Each threshold voltage needs fill of its own beside its cells
-export TOP_FILL_CELLS = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+export TOP_FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
     DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 export TOP_FINAL_DEF = $(CURDIR)/$(TOP_BUILD)/final/tdr_top.def
 TOP_FINAL_GDS = $(TOP_BUILD)/final/tdr_top.gds
 TOP_TILE_GDS ?= $(BUILD)/tile/eco/tdr_tile.gds
-TOP_CELL_GDS = $(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+TOP_CELL_GDS = $(foreach vt,R L SL,$(TOP_PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

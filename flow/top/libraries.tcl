@@ -3,6 +3,7 @@
 read_lef $::env(TOP_TECH_LEF)
 read_lef $::env(TOP_CELL_LEF)
 read_lef $::env(TOP_LVT_CELL_LEF)
+read_lef $::env(TOP_SLVT_CELL_LEF)
 read_lef $::env(TOP_TILE_LEF)
 
 # Corners
@@ -16,8 +17,10 @@ if {[llength $corners] > 1} {
     define_corners {*}$corners
 }
 foreach corner $corners {
-    set libs [concat $::env(TOP_[string toupper $corner]_LIBS) $::env(TOP_LVT_[string toupper $corner]_LIBS)]
-    set tile_lib $::env(TOP_TILE_[string toupper $corner]_LIB)
+    set corner_name [string toupper $corner]
+    set libs [concat $::env(TOP_${corner_name}_LIBS) $::env(TOP_LVT_${corner_name}_LIBS) \
+        $::env(TOP_SLVT_${corner_name}_LIBS)]
+    set tile_lib $::env(TOP_TILE_${corner_name}_LIB)
     if {[file exists $tile_lib]} {
         lappend libs $tile_lib
     } elseif {[llength $corners] > 1} {
@@ -101,7 +104,7 @@ proc load_shift_mode {} {
     foreach corner {slow fast} {
         set name [string toupper $corner]
         define_scene shift_$corner -mode shift -liberty [concat $::env(TOP_${name}_LIBS) \
-            $::env(TOP_LVT_${name}_LIBS) $::env(TOP_TILE_${name}_LIB)]
+            $::env(TOP_LVT_${name}_LIBS) $::env(TOP_SLVT_${name}_LIBS) $::env(TOP_TILE_${name}_LIB)]
     }
     read_sdc $::env(TOP_SHIFT_SDC)
     set_mode func

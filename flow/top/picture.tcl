@@ -3,6 +3,7 @@
 read_lef $::env(TOP_TECH_LEF)
 read_lef $::env(TOP_CELL_LEF)
 read_lef $::env(TOP_LVT_CELL_LEF)
+read_lef $::env(TOP_SLVT_CELL_LEF)
 read_lef $::env(TOP_TILE_LEF)
 read_def $::env(TOP_PICTURE_DEF)
 

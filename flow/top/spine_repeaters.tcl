@@ -15,6 +15,8 @@ foreach inst [$block getInsts] {
 }
 set channel_depth [expr {$::env(TOP_CHANNEL_UM) / 2}]
 set repeater $::env(TOP_REPEATER)
+set long_repeater $::env(TOP_REPEATER_LONG)
+set long_wire $::env(TOP_REPEATER_LONG_UM)
 set output_buffer $::env(TOP_REPEATER_AT_OUTPUT)
 set spacing [dict create M3 $::env(TOP_REPEATER_SPACING_M3) M5 $::env(TOP_REPEATER_SPACING_M5) \
     M7 $::env(TOP_REPEATER_SPACING_M7)]
@@ -49,7 +51,10 @@ set ::spine_chain_cells {}
 set ::spine_inner_wires {}
 set ::spine_lower_wires {}
 set wires 0
+set long_wires 0
 set added 0
+# The repairs keep off the long wires' repeater, which the chains alone use
+unset_dont_use [get_lib_cells $long_repeater]
 foreach bterm [$block getBTerms] {
     if {[[$bterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
     set port_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
@@ -98,6 +103,10 @@ foreach bterm [$block getBTerms] {
     }
     set step [dict get $spacing $port_layer]
     set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set cell [expr {$length > $long_wire ? $long_repeater : $repeater}]
+    if {$cell eq $long_repeater} {
+        incr long_wires
+    }
 
     # Repeater places, from the driver
     # The first step is shortened by up to a third, in 15 steps from wire to wire, so that the
@@ -123,7 +132,7 @@ foreach bterm [$block getBTerms] {
     # An input's buffer drives the first stretch of the wire, an output's only the port. Global placement
     # puts it between the port and the chain, so that the buffers of neighbouring ports, and their via
     # stacks, spread along the spine end rather than crowd its edge.
-    replace_cell [$port_buffer getName] [expr {$input ? $repeater : $output_buffer}]
+    replace_cell [$port_buffer getName] [expr {$input ? $cell : $output_buffer}]
     set chain [list [$port_buffer getName]]
 
     # Chain, built from the load end
@@ -133,7 +142,7 @@ foreach bterm [$block getBTerms] {
         set load [$port_buffer getName]/[[$inner getMTerm] getName]
     }
     foreach place [lreverse $places] {
-        set new [insert_buffer -buffer_cell $repeater -load_pins [get_pins $load] -location $place \
+        set new [insert_buffer -buffer_cell $cell -load_pins [get_pins $load] -location $place \
             -buffer_name spine_repeater -net_name spine_wire]
         set load [get_full_name $new]/A
         lappend chain [get_full_name $new]
@@ -185,5 +194,7 @@ foreach bterm [$block getBTerms] {
     }
     incr wires
 }
-puts "spine repeaters: $wires wires, $added repeaters, [llength $::spine_inner_wires] stretches between repeaters on M7 wires,\
-    [llength $::spine_lower_wires] stretches of M5 and M3 wires"
+set_dont_use [get_lib_cells $long_repeater]
+puts "spine repeaters: $wires wires ($long_wires longer than $long_wire um, on $long_repeater), $added repeaters,\
+    [llength $::spine_inner_wires] stretches between repeaters on M7 wires, [llength $::spine_lower_wires] stretches of M5\
+    and M3 wires"

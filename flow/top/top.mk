@@ -51,7 +51,7 @@ $(TOP_FINAL_DEF): $(TOP_RESULTS)/5_route.odb flow/top/final.tcl flow/top/report.
 	$(call top_layout,final.tcl,6_final)
 $(TOP_FINAL_GDS): $(TOP_FINAL_DEF) $(TOP_TILE_GDS) flow/top/merge_gds.py
 	klayout -zz -rd in_def=$(TOP_FINAL_DEF) -rd tech=$(TOP_PLATFORM_DIR)/KLayout/asap7.lyt \
-	    -rd lefs="$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_LVT_CELL_LEF) $(TOP_TILE_LEF)" -rd cells="$(TOP_CELL_GDS)" \
+	    -rd lefs="$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_LVT_CELL_LEF) $(TOP_SLVT_CELL_LEF) $(TOP_TILE_LEF)" -rd cells="$(TOP_CELL_GDS)" \
 	    -rd blocks="$(TOP_TILE_GDS)" -rd top=tdr_top -rd out=$@ -r flow/top/merge_gds.py \
 	    > $(TOP_BUILD)/logs/6_merge_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/6_merge_gds.log; exit 1; }
 
