@@ -158,6 +158,16 @@ export TOP_GRT_ADJUSTMENT = 0.18
 export TOP_GRT_ADJUSTMENT_M7 = 0.1
 export TOP_DRT_END_ITER ?= 64
 
+# ECO on the routed database (eco.tcl)
+# Hold slack aimed for on port paths at the fast corner, in either mode, with the common path's credit
+# taken off as sign-off does; the delay cell, and the setup slack at the slow corner that its pin
+# must have for it
+export TOP_ECO_HOLD_MARGIN = 3
+export TOP_ECO_DELAY_CELL = BUFx2_ASAP7_75t_L
+export TOP_ECO_DELAY_SETUP_PS = 40
+# Slew at a chain repeater's input above which its stretch is split, under Liberty's 320 ps
+export TOP_ECO_SLEW_PS = 290
+
 # Final database
 # Each threshold voltage needs fill of its own beside its cells
 export TOP_FILL_CELLS = $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \

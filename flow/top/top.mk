@@ -7,7 +7,7 @@ export TOP_FLOW
 export TOP_RESULTS = $(CURDIR)/$(TOP_BUILD)/results
 TOP_RTL = $(wildcard rtl/common/*.sv) rtl/tile/tdr_tile.sv $(wildcard rtl/top/*.sv)
 
-.PHONY: top top-ci top-synth top-floorplan top-place top-cts top-grt top-route top-final top-picture top-early top-ir-grid top-sources top-check-floorplan
+.PHONY: top top-ci top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-picture top-early top-ir-grid top-sources top-check-floorplan
 
 # Floorplan, grid-only drop and floorplan check
 top: top-ir-grid top-check-floorplan
@@ -45,9 +45,14 @@ top-route: $(TOP_RESULTS)/5_route.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/top/route.tcl
 	$(call top_layout,route.tcl,5_route)
 
+# ECO on the routed database: the last setup, hold and slew misses on extracted wires
+top-eco: $(TOP_RESULTS)/5_2_eco.odb
+$(TOP_RESULTS)/5_2_eco.odb: $(TOP_RESULTS)/5_route.odb flow/top/eco.tcl
+	$(call top_layout,eco.tcl,5_2_eco)
+
 # Final DEF, extracted timing, and the GDS with the tiles' own layout merged in
 top-final: $(TOP_FINAL_GDS)
-$(TOP_FINAL_DEF): $(TOP_RESULTS)/5_route.odb flow/top/final.tcl flow/top/report.tcl
+$(TOP_FINAL_DEF): $(TOP_RESULTS)/5_2_eco.odb flow/top/final.tcl flow/top/report.tcl
 	$(call top_layout,final.tcl,6_final)
 $(TOP_FINAL_GDS): $(TOP_FINAL_DEF) $(TOP_TILE_GDS) flow/top/merge_gds.py
 	klayout -zz -rd in_def=$(TOP_FINAL_DEF) -rd tech=$(TOP_PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -1,0 +1,220 @@
+# tdr_top ECO on the routed database: the misses that the repair after routing leaves, read on
+# extracted wires as sign-off reads them, mended with few cells and routed again around the rest
+#
+# - Setup: a repeater chain that still misses at the slow corner takes TOP_REPEATER_LONG (same
+#   footprint and pins, so its wires stay).
+# - Hold at the fast corner in both modes: a port path that misses by sign-off's reading gets a delay
+#   cell before its end pin, where that pin's setup slack at the slow corner covers the cell.
+#   Sign-off credits no common clock path on a port path, so the router's credit is taken off.
+# - Slew at the slow corner: a chain stretch whose far end is over the limit gets a repeater midway.
+#
+# Cells that stay are locked around the legalization; the nets of new, resized or moved cells are
+# routed again.
+
+source [file join [file dirname [info script]] libraries.tcl]
+read_db [results 5_route.odb]
+set_mode func
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(TOP_PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(TOP_FLOW_DONT_USE)
+set_routing_layers -signal M2-M7 -clock M4-M7
+load_shift_mode
+
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(TOP_PLATFORM_DIR)/rcx_patterns.rules
+write_spef [results 5_2_eco_before.spef]
+read_spef [results 5_2_eco_before.spef]
+
+proc eco_summary {when} {
+    set line "ECO $when:"
+    foreach scene {slow fast shift_slow shift_fast} {
+        set s [get_scene $scene]
+        append line [format " %s setup %.1f hold %.1f ps;" $scene [sta::time_sta_ui [sta::worst_slack_scene $s max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene $s min]]]
+    }
+    puts $line
+}
+eco_summary before
+
+# Cells as routed
+set routed {}
+foreach inst [$block getInsts] {
+    dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+global_route -start_incremental
+
+# Setup: faster repeaters on the chains that still miss
+set long_repeater $::env(TOP_REPEATER_LONG)
+set swapped 0
+set slow_cells {}
+foreach path_end [find_timing_paths -path_delay max -scene slow -group_path_count 2000 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![string match spine_repeater* [$inst getName]] && ![string match input* [$inst getName]]} continue
+        set master [[$inst getMaster] getName]
+        if {[string match BUFx12f_* $master] && $master ne $long_repeater} {
+            dict set slow_cells [$inst getName] $inst
+        }
+    }
+}
+unset_dont_use [get_lib_cells */$long_repeater]
+foreach inst [dict values $slow_cells] {
+    $inst setDoNotTouch 0
+    replace_cell [$inst getName] $long_repeater
+    $inst setDoNotTouch 1
+    incr swapped
+}
+set_dont_use [get_lib_cells */$long_repeater]
+puts "ECO setup: $swapped chain cells to $long_repeater"
+
+# Hold: delay cells on port paths
+set margin $::env(TOP_ECO_HOLD_MARGIN)
+set delay_cell $::env(TOP_ECO_DELAY_CELL)
+set cost $::env(TOP_ECO_DELAY_SETUP_PS)
+set delays 0
+set skipped 0
+set dbu [$block getDbUnitsPerMicron]
+set short {}
+foreach scene {fast shift_fast} {
+    foreach path_end [find_timing_paths -path_delay min -scene $scene -group_path_count 2000 \
+            -slack_max [expr {$margin + 20.0}]] {
+        if {![get_property [lindex [[$path_end path] pins] end] is_port]} continue
+        set slack [expr {[sta::time_sta_ui [$path_end slack]] - [sta::time_sta_ui [$path_end crpr]]}]
+        set end [get_full_name [$path_end pin]]
+        if {$slack < $margin && (![dict exists $short $end] || $slack < [lindex [dict get $short $end] 1])} {
+            dict set short $end [list $scene $slack]
+        }
+    }
+}
+dict for {end miss} $short {
+    lassign $miss scene slack
+    set pin [get_pins $end]
+    if {[get_property $pin slack_max] < $cost} {
+        puts [format "ECO hold: no setup slack for a delay cell before %s (%s, %.1f ps)" $end $scene $slack]
+        incr skipped
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set net [$iterm getNet]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin -location [list $x $y] \
+        -buffer_name eco_hold_delay -net_name eco_hold_net
+    if {$held} {
+        $net setDoNotTouch 1
+    }
+    incr delays
+    puts [format "ECO hold: delay cell before %s (%s, %.1f ps with the common path's credit taken off)" \
+        $end $scene $slack]
+}
+puts "ECO hold: $delays delay cells, $skipped ends without setup slack for one"
+
+# Slew: a repeater midway in a stretch over the limit
+set repeater $::env(TOP_REPEATER)
+set limit $::env(TOP_ECO_SLEW_PS)
+set split 0
+set over {}
+foreach net [$block getNets] {
+    if {![string match spine_wire* [$net getName]] || [llength [$net getITerms]] != 2} continue
+    set driver ""
+    set load ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { set load $iterm }
+    }
+    if {$driver eq "" || $load eq ""} continue
+    set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    if {[get_property $pin slew_max] > $limit} {
+        lappend over [list $net $driver $load $pin]
+    }
+}
+foreach stretch $over {
+    lassign $stretch net driver load pin
+    lassign [$driver getAvgXY] ok x0 y0
+    lassign [$load getAvgXY] ok x1 y1
+    set load_inst [$load getInst]
+    $net setDoNotTouch 0
+    $load_inst setDoNotTouch 0
+    set new [insert_buffer -buffer_cell $repeater -load_pins $pin \
+        -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+        -buffer_name eco_repeater -net_name eco_wire]
+    $load_inst setDoNotTouch 1
+    $net setDoNotTouch 1
+    set_dont_touch [get_cells [get_full_name $new]]
+    incr split
+    puts "ECO slew: repeater midway in [$net getName]"
+}
+puts "ECO slew: $split stretches split"
+
+# Legalize new and resized cells around the others
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Wires off every net whose pins were added or moved; a cell that changed only its threshold keeps
+# its footprint and its wires
+set added 0
+set moved 0
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $routed $name]} {
+        incr added
+    } elseif {[lindex [dict get $routed $name] 1] ne [$inst getLocation]} {
+        incr moved
+    } else {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach name [dict keys $routed] {
+    if {[$block findInst $name] eq "NULL"} {
+        error "ECO removed $name"
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO: cells added $added, moved $moved, nets to route again [dict size $touched]"
+
+global_route -end_incremental
+detailed_route -output_drc [results 5_2_eco_drc.rpt] -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter $::env(TOP_DRT_END_ITER) -verbose 1
+set open 0
+foreach net [dict values $touched] {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr open
+    }
+}
+if {$open} {
+    error "ECO: $open nets are left without wires"
+}
+save_stage 5_2_eco
+
+# Timing on the new wires
+extract_parasitics -ext_model_file $::env(TOP_PLATFORM_DIR)/rcx_patterns.rules
+write_spef [results 5_2_eco.spef]
+read_spef [results 5_2_eco.spef]
+eco_summary after
