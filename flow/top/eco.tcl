@@ -3,10 +3,14 @@
 #
 # - Setup: a repeater chain that still misses at the slow corner takes TOP_REPEATER_LONG (same
 #   footprint and pins, so its wires stay).
-# - Hold at the fast corner in both modes: a port path that misses by sign-off's reading gets a delay
-#   cell before its end pin, where that pin's setup slack at the slow corner covers the cell.
-#   Sign-off credits no common clock path on a port path, so the router's credit is taken off.
-# - Slew at the slow corner: a chain stretch whose far end is over the limit gets a repeater midway.
+# - Tile clocks: a far tile whose inputs miss while its outputs have room takes a delay buffer in front
+#   of its clock pin, within the project's limit on clock arrivals across levels.
+# - Hold at the fast corner in both modes: the flow's hold repair, then a delay cell before the end pin
+#   of each port path that misses by sign-off's reading, where that pin's setup slack at the slow
+#   corner covers the cell. Sign-off credits no common clock path on a port path, so the router's
+#   credit is taken off.
+# - Slew at the slow corner: a chain stretch whose far end is over the limit gets a repeater midway, of
+#   its driver's kind.
 #
 # Cells that stay are locked around the legalization; the nets of new, resized or moved cells are
 # routed again.
@@ -70,7 +74,134 @@ foreach inst [dict values $slow_cells] {
 set_dont_use [get_lib_cells */$long_repeater]
 puts "ECO setup: $swapped chain cells to $long_repeater"
 
-# Hold: delay cells on port paths
+# Tile clocks
+# A far tile whose port inputs miss while its outputs have time to spare takes a later clock, from a
+# delay buffer in front of its clock pin (of the three thresholds, the one that comes nearest the time
+# wanted), as long as the mean arrivals at the spine's registers and at each tile's registers stay
+# within TOP_ECO_CLOCK_SPREAD_PS of one another, read as the project's check reads them: late
+# arrivals, the tile's own late insertion from its Liberty.
+source [file join [file dirname [info script]] tile_clock.tcl]
+set late_insertion [tile_insertion late]
+set spread_limit $::env(TOP_ECO_CLOCK_SPREAD_PS)
+set clock_cells $::env(TOP_ECO_CLOCK_CELLS)
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend tiles [$inst getName]
+    }
+}
+set tiles [lsort $tiles]
+
+proc eco_levels {} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    set levels [dict create spine [expr {$sum / $count}]]
+    foreach tile $::tiles {
+        dict set levels $tile [expr {[get_property [get_pins $tile/clk] arrival_max_rise] + $::late_insertion}]
+    }
+    return $levels
+}
+
+proc lowest_level {levels} {
+    tcl::mathfunc::min {*}[dict values $levels]
+}
+
+proc take_out_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+# One delay buffer in front of a tile's clock pin: the cell that comes nearest the time wanted without
+# passing it by more than the given excess or the level cap; none if each would
+proc delay_tile {tile want cap excess} {
+    set block [ord::get_db_block]
+    set pin [get_pins $tile/clk]
+    set before [dict get [eco_levels] $tile]
+    set box [[$block findITerm $tile/clk] getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {[$box yMin] - [dbu 1.5]}]]
+    set best ""
+    foreach cell $::clock_cells {
+        set new [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+            -buffer_name eco_clock_delay -net_name eco_clock]]
+        set gain [expr {[dict get [eco_levels] $tile] - $before}]
+        take_out_buffer $new
+        if {$before + $gain <= $cap && $gain <= $want + $excess && ($best eq "" || abs($gain - $want) < abs([lindex $best 1] - $want))} {
+            set best [list $cell $gain]
+        }
+    }
+    if {$best eq ""} {
+        puts [format "ECO clock: no delay buffer fits %s (%.1f ps wanted, %.1f ps under the cap)" $tile $want \
+            [expr {$cap - $before}]]
+        return 0.0
+    }
+    lassign $best cell gain
+    set new [insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+        -buffer_name eco_clock_delay -net_name eco_clock]
+    set_dont_touch [get_cells [get_full_name $new]]
+    puts [format "ECO clock: %s later by %.1f ps (%s, %.1f ps wanted)" $tile $gain $cell $want]
+    return $gain
+}
+
+# Targets: a tile whose inputs miss is made later until its input and output slacks meet, keeping
+# 10 ps on its outputs; a tile earlier than the spine's mean whose inputs and outputs both have room
+# (5 and 40 ps) is brought up to about that mean first, which leaves the far tiles more of the
+# spread. No tile passes the lowest level, as it then stands, plus the spread limit.
+set spread [reference_spread]
+set levels [eco_levels]
+set targets {}
+foreach tile $tiles {
+    lassign [tile_slacks $tile $spread] in_slack out_slack
+    set level [dict get $levels $tile]
+    set target $level
+    if {$in_slack ne "none" && $out_slack ne "none"} {
+        if {$in_slack < 0 && $out_slack > $in_slack + 10.0} {
+            set target [expr {$level + min(($out_slack - $in_slack) / 2.0, $out_slack - 10.0)}]
+        } elseif {$in_slack >= 5.0 && $out_slack >= 40.0} {
+            set target [expr {max($level, min([dict get $levels spine], $level + $out_slack - 30.0))}]
+        }
+    }
+    dict set targets $tile $target
+    puts [format "ECO clock: %s at %.1f ps, inputs %s ps, outputs %s ps, target %.1f ps" $tile $level $in_slack \
+        $out_slack $target]
+}
+foreach tile $tiles {
+    set want [expr {[dict get $targets $tile] - [dict get $levels $tile]}]
+    if {$want > 0 && [dict get $targets $tile] <= [dict get $levels spine]} {
+        delay_tile $tile $want [expr {[dict get $levels spine] + 10.0}] 10.0
+    }
+}
+foreach tile [lsort -command {apply {{a b} {
+        expr {[dict get $::levels $a] < [dict get $::levels $b] ? -1 : 1}}}} $tiles] {
+    set now [eco_levels]
+    set cap [expr {[lowest_level $now] + $spread_limit}]
+    set want [expr {min([dict get $targets $tile], $cap) - [dict get $now $tile]}]
+    if {[dict get $targets $tile] > [dict get $levels spine] && $want >= 8.0} {
+        delay_tile $tile $want $cap 5.0
+    }
+}
+set levels [eco_levels]
+puts [format "ECO clock: levels spread over %.1f ps at the slow corner (%s)" \
+    [expr {[tcl::mathfunc::max {*}[dict values $levels]] - [lowest_level $levels]}] \
+    [join [lmap {name level} $levels { format "%s %.1f" $name $level }] ", "]]
+
+# Hold behind the later tile clocks: the flow's hold repair on every path, then delay cells on the
+# port paths as sign-off reads them
+repair_hold -hold_margin $::env(TOP_HOLD_MARGIN)
+eco_summary "after the tile clocks and hold repair"
+
 set margin $::env(TOP_ECO_HOLD_MARGIN)
 set delay_cell $::env(TOP_ECO_DELAY_CELL)
 set cost $::env(TOP_ECO_DELAY_SETUP_PS)
@@ -116,7 +247,6 @@ dict for {end miss} $short {
 puts "ECO hold: $delays delay cells, $skipped ends without setup slack for one"
 
 # Slew: a repeater midway in a stretch over the limit
-set repeater $::env(TOP_REPEATER)
 set limit $::env(TOP_ECO_SLEW_PS)
 set split 0
 set over {}
@@ -129,7 +259,8 @@ foreach net [$block getNets] {
     }
     if {$driver eq "" || $load eq ""} continue
     set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-    if {[get_property $pin slew_max] > $limit} {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
         lappend over [list $net $driver $load $pin]
     }
 }
@@ -140,7 +271,7 @@ foreach stretch $over {
     set load_inst [$load getInst]
     $net setDoNotTouch 0
     $load_inst setDoNotTouch 0
-    set new [insert_buffer -buffer_cell $repeater -load_pins $pin \
+    set new [insert_buffer -buffer_cell [[[$driver getInst] getMaster] getName] -load_pins $pin \
         -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
         -buffer_name eco_repeater -net_name eco_wire]
     $load_inst setDoNotTouch 1
@@ -182,7 +313,7 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
             dict set touched [$net getName] $net
         }
     }

@@ -1,8 +1,8 @@
 # Tile clock arrival against the spine's registers
 
-# Mean of the tile's own insertion delay at the slow corner, from the min and max clock tree path of its
-# clock pin in the slow Liberty, at the smallest input slew
-proc tile_insertion {} {
+# The tile's own insertion delay at the slow corner, from the min and max clock tree path of its clock
+# pin in the slow Liberty, at the smallest input slew: their mean, or the max alone (late)
+proc tile_insertion {{which mean}} {
     set file [open $::env(TOP_TILE_SLOW_LIB)]
     set text [read $file]
     close $file
@@ -13,6 +13,9 @@ proc tile_insertion {} {
             error "tile_clock: no ${kind}_clock_tree_path in $::env(TOP_TILE_SLOW_LIB)"
         }
         lappend values $value
+    }
+    if {$which eq "late"} {
+        return [lindex $values 1]
     }
     expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
 }
