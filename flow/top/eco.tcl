@@ -10,7 +10,8 @@
 #   corner covers the cell. Sign-off credits no common clock path on a port path, so the router's
 #   credit is taken off.
 # - Slew at the slow corner: a chain stretch whose far end is over the limit gets a repeater midway, of
-#   its driver's kind.
+#   its driver's kind. Stretches are not split for setup: 17 of them beside tile 6 before the tile
+#   clocks were trimmed, and 7 after it, each left the detailed route at over 2,700 violations.
 #
 # Cells that stay are locked around the legalization; the nets of new, resized or moved cells are
 # routed again.
@@ -341,6 +342,12 @@ foreach net [dict values $touched] {
 }
 if {$open} {
     error "ECO: $open nets are left without wires"
+}
+set report [open [results 5_2_eco_drc.rpt]]
+set violations [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+if {$violations} {
+    error "ECO: $violations routing violations, in [results 5_2_eco_drc.rpt]"
 }
 save_stage 5_2_eco
 
