@@ -168,7 +168,7 @@ export TOP_ECO_DELAY_SETUP_PS = 40
 # Slew at a chain repeater's input above which its stretch is split, under Liberty's 320 ps
 export TOP_ECO_SLEW_PS = 290
 # Tile clock trim: the spread of mean clock arrivals across levels that it keeps, under the project
-# check's 44 ps, and its delay buffers, slowest first
+# check's 44 ps, and the delay buffers that it chooses from
 export TOP_ECO_CLOCK_SPREAD_PS = 40
 export TOP_ECO_CLOCK_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL
 
