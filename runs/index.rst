@@ -525,3 +525,58 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - 0
      - -
      - ``top_closure_3.rst``
+   * - top-35e
+     - top
+     - 1d0b3b5's ECO stage on top-35's routed database
+     - ECO, router's figures only
+     - -95.3 (router)
+     - -
+     - +2.7 (router, FF)
+     - 0
+     - 0
+     - -
+     - ``top_closure_4.rst``
+   * - top-36
+     - top
+     - 1d0b3b5, ``make top-final`` beside the top-20 tile build
+     - final, sign-off slack and electrical, clock and SLVT checks; whole run stopped after 47 minutes
+     - -27.5
+     - -984
+     - +9.5
+     - 0
+     - 0
+     - -
+     - ``top_closure_4.rst``
+   * - top-37
+     - top
+     - uncommitted, top-36 with 90 um between M7 repeaters
+     - final, sign-off slack and electrical
+     - -31.7
+     - -711
+     - -1.1
+     - 0
+     - 0
+     - -
+     - ``top_closure_4.rst``
+   * - top-38
+     - top
+     - 24e573e, the ECO on top-36's routed database
+     - whole sign-off run with record (SIGNOFF OPEN, 28 passed), project checks
+     - -14.6
+     - -73
+     - +0.08
+     - 0
+     - 0
+     - 14,352
+     - ``top_closure_4.rst``
+   * - top-39
+     - top
+     - uncommitted, top-38's ECO with other tile clock targets and stretches split for setup
+     - ECO stopped on 3,675 routing violations; without the splits router's figures only
+     - -
+     - -
+     - -2.0 (router, FF)
+     - 0
+     - 3,675
+     - -
+     - ``top_closure_4.rst``
