@@ -110,21 +110,21 @@ reads the routed layout on extracted wires with both modes loaded. On top-35's d
 put 89 delay cells before the tile pins of port paths and split two stretches, and the router then
 read hold at +2.7 ps at FF, with no routing violation.
 
-Tile clocks in the ECO. In top-36 the far tiles' inputs and outputs together had room (tile 6:
--27.5 and +40.1 ps) and the clock arrivals across levels spread over 31.4 ps of the project's
-44 ps. The ECO reads each tile's port slacks as the clock tree step does, brings the tiles that
-stand before the spine's mean with room on both sides up to it, and gives a far tile whose inputs
-miss one ``BUFx2`` in front of its clock pin, of the threshold that comes nearest the time wanted,
-within a spread of 40 ps as the project's check reads it (late arrivals, the tile's late
-insertion). In top-38 tiles 4, 5, 6 and 7 came out 30.5, 21.4, 26.6 and 19.6 ps later (tile 7
-brought up to the spine's mean; tile 4 made later for its inputs, which the router read at -5.3 ps
-where sign-off had read +7.2 in top-36); the flow's hold repair behind them added 73 buffers, and the levels spread over 38.3 ps in the router's
-reading and 37.1 ps in the project's check. At sign-off the inputs of tile 5 stood at -14.6 ps
-(outputs +30.6) and those of tile 6 at -10.3 ps (outputs +20.6): the 16 failing endpoints. In the
-project's check the spine's registers are now the earliest level (835.6 ps) and tiles 4, 5 and 6 the
-latest (872.7, 870.8 and 866.5 ps), so within its 44 ps tile 5 could stand at most 8.8 ps later and
-tile 6 13.1 ps, against the 14.6 and 10.3 ps that their inputs miss by; the smallest delay buffer
-adds about 20 ps.
+Tile clocks in the ECO. In top-36 the far tiles' inputs and outputs together had room (tile 6: -27.5
+and +40.1 ps) and the clock arrivals across levels spread over 31.4 ps of the project's 44 ps. The
+ECO reads each tile's port slacks as the clock tree step does, brings the tiles that stand before
+the spine's mean with room on both sides up to it, and gives a far tile whose inputs miss one
+``BUFx2`` in front of its clock pin, of the threshold that comes nearest the time wanted, within a
+spread of 40 ps as the project's check reads it (late arrivals, the tile's late insertion). In
+top-38 tiles 4, 5, 6 and 7 came out 30.5, 21.4, 26.6 and 19.6 ps later (tile 7 brought up to the
+spine's mean; tile 4 made later for its inputs, which the router read at -5.3 ps where sign-off had
+read +7.2 in top-36); the flow's hold repair behind them added 73 buffers, and the levels spread
+over 38.3 ps in the router's reading and 37.1 ps in the project's check. At sign-off the inputs of
+tile 5 stood at -14.6 ps (outputs +30.6) and those of tile 6 at -10.3 ps (outputs +20.6): the 16
+failing endpoints. In the project's check the spine's registers are now the earliest level (835.6
+ps) and tiles 4, 5 and 6 the latest (872.7, 870.8 and 866.5 ps), so within its 44 ps tile 5 could
+stand at most 8.8 ps later and tile 6 13.1 ps, against the 14.6 and 10.3 ps that their inputs miss
+by; the smallest delay buffer adds about 20 ps.
 
 Splitting stretches. A repeater put midway in a stretch that still missed setup broke the detailed
 route each time: 17 stretches beside tile 6 split before the tile clocks were trimmed left 2,738
