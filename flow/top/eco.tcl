@@ -36,8 +36,8 @@ proc eco_summary {when} {
     set line "ECO $when:"
     foreach scene {slow fast shift_slow shift_fast} {
         set s [get_scene $scene]
-        append line [format " %s setup %.1f hold %.1f ps;" $scene [sta::time_sta_ui [sta::worst_slack_scene $s max]] \
-            [sta::time_sta_ui [sta::worst_slack_scene $s min]]]
+        append line [format " %s setup %.1f hold %.1f ps;" $scene \
+            [sta::time_sta_ui [sta::worst_slack_scene $s max]] [sta::time_sta_ui [sta::worst_slack_scene $s min]]]
     }
     puts $line
 }
@@ -139,7 +139,8 @@ proc delay_tile {tile want cap excess} {
             -buffer_name eco_clock_delay -net_name eco_clock]]
         set gain [expr {[dict get [eco_levels] $tile] - $before}]
         take_out_buffer $new
-        if {$before + $gain <= $cap && $gain <= $want + $excess && ($best eq "" || abs($gain - $want) < abs([lindex $best 1] - $want))} {
+        set nearer [expr {$best eq "" || abs($gain - $want) < abs([lindex $best 1] - $want)}]
+        if {$before + $gain <= $cap && $gain <= $want + $excess && $nearer} {
             set best [list $cell $gain]
         }
     }

@@ -195,6 +195,6 @@ foreach bterm [$block getBTerms] {
     incr wires
 }
 set_dont_use [get_lib_cells $long_repeater]
-puts "spine repeaters: $wires wires ($long_wires longer than $long_wire um, on $long_repeater), $added repeaters,\
-    [llength $::spine_inner_wires] stretches between repeaters on M7 wires, [llength $::spine_lower_wires] stretches of M5\
-    and M3 wires"
+puts "spine repeaters: $wires wires ($long_wires longer than $long_wire um, on $long_repeater),\
+    $added repeaters, [llength $::spine_inner_wires] stretches between repeaters on M7 wires,\
+    [llength $::spine_lower_wires] stretches of M5 and M3 wires"
