@@ -93,6 +93,10 @@ foreach inst [$block getInsts] {
 }
 set tiles [lsort $tiles]
 
+proc tile_level {tile} {
+    expr {[get_property [get_pins $tile/clk] arrival_max_rise] + $::late_insertion}
+}
+
 proc eco_levels {} {
     set sum 0.0
     set count 0
@@ -102,7 +106,7 @@ proc eco_levels {} {
     }
     set levels [dict create spine [expr {$sum / $count}]]
     foreach tile $::tiles {
-        dict set levels $tile [expr {[get_property [get_pins $tile/clk] arrival_max_rise] + $::late_insertion}]
+        dict set levels $tile [tile_level $tile]
     }
     return $levels
 }
@@ -127,17 +131,14 @@ proc take_out_buffer {inst} {
 # One delay buffer in front of a tile's clock pin: the cell that comes nearest the time wanted without
 # passing it by more than the given excess or the level cap; none if each would
 proc delay_tile {tile want cap excess} {
-    set block [ord::get_db_block]
     set pin [get_pins $tile/clk]
-    set before [dict get [eco_levels] $tile]
-    set box [[$block findITerm $tile/clk] getBBox]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [microns [expr {[$box yMin] - [dbu 1.5]}]]
+    set place [clock_buffer_place $tile/clk]
+    set before [tile_level $tile]
     set best ""
     foreach cell $::clock_cells {
-        set new [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+        set new [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -load_pins $pin -location $place \
             -buffer_name eco_clock_delay -net_name eco_clock]]
-        set gain [expr {[dict get [eco_levels] $tile] - $before}]
+        set gain [expr {[tile_level $tile] - $before}]
         take_out_buffer $new
         set nearer [expr {$best eq "" || abs($gain - $want) < abs([lindex $best 1] - $want)}]
         if {$before + $gain <= $cap && $gain <= $want + $excess && $nearer} {
@@ -147,14 +148,13 @@ proc delay_tile {tile want cap excess} {
     if {$best eq ""} {
         puts [format "ECO clock: no delay buffer fits %s (%.1f ps wanted, %.1f ps under the cap)" $tile $want \
             [expr {$cap - $before}]]
-        return 0.0
+        return
     }
     lassign $best cell gain
-    set new [insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
+    set new [insert_buffer -buffer_cell $cell -load_pins $pin -location $place \
         -buffer_name eco_clock_delay -net_name eco_clock]
     set_dont_touch [get_cells [get_full_name $new]]
     puts [format "ECO clock: %s later by %.1f ps (%s, %.1f ps wanted)" $tile $gain $cell $want]
-    return $gain
 }
 
 # Targets: a tile whose inputs miss is made later until its input and output slacks meet, keeping
@@ -261,8 +261,7 @@ foreach net [$block getNets] {
     }
     if {$driver eq "" || $load eq ""} continue
     set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
-    set slew [get_property $pin slew_max]
-    if {$slew > $limit} {
+    if {[get_property $pin slew_max] > $limit} {
         lappend over [list $net $driver $load $pin]
     }
 }

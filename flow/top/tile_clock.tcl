@@ -79,6 +79,12 @@ proc tile_slacks {name spread} {
     list $in_slack $out_slack
 }
 
+# Where a delay buffer in front of a tile's clock pin goes: 1.5 um below the pin's middle
+proc clock_buffer_place {pin} {
+    set box [[[ord::get_db_block] findITerm $pin] getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {[$box yMin] - [dbu 1.5]}]]
+}
+
 # Delay on a tile's clock pin
 # The tree builder left the tiles' registers up to 35 ps early against the spine's mean, and the global
 # route moved the tiles apart. Each early tile gets buffers in front of its clock pin until its registers
@@ -116,11 +122,8 @@ proc balance_tile_clocks {stage estimate} {
                 set step [expr {max(5.0, $arrival - $last)}]
             }
             if {$target - $offset < max($step / 2, $tolerance)} break
-            set pin_box [[$block findITerm $pin] getBBox]
-            set x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-            set y [microns [expr {[$pin_box yMin] - [dbu 1.5]}]]
-            set new [insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] -location [list $x $y] \
-                -buffer_name tile_clock_delay -net_name tile_clock]
+            set new [insert_buffer -buffer_cell $buffer -load_pins [get_pins $pin] \
+                -location [clock_buffer_place $pin] -buffer_name tile_clock_delay -net_name tile_clock]
             set_dont_touch [get_cells [get_full_name $new]]
             incr added
             set last $arrival
