@@ -43,11 +43,25 @@ foreach block [require FLAT_BLOCKS] {
   read_spef -path $block $block_spef
 }
 
-# Constraints, read as sign-off reads them after the tree is built
+# Constraints, read as sign-off reads them after the tree is built. Port budgets count from the top's
+# own registers, as in sign-off, where the tiles are views: each tile's clock input is cut while they
+# are read, so that the tiles' registers take no part in the mean arrival.
+set tile_clock [require FLAT_TILE_CLOCK]
+set tile_clock_loads {}
+foreach block [require FLAT_BLOCKS] {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet $block/$tile_clock] -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    puts "FAIL flat timing: no load of $block/$tile_clock"
+    exit 1
+  }
+  lappend tile_clock_loads {*}$loads
+}
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
+set_disable_timing $tile_clock_loads
 read_sdc [require_file [require FLAT_SDC]]
+unset_disable_timing $tile_clock_loads
 
 set report [open $report_file w]
 set failed 0

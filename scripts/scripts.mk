@@ -87,7 +87,12 @@ check-clock-levels:
 # Flat timing with every tile's netlist and parasitics under its instance: setup and hold at the slow
 # corner, hold at the fast one, in both modes. Hops are register to register between tiles: the test bus
 # up each column and the ring in func, the scan chains up each column in shift.
+# It runs in OpenSTA, the sign-off command's timer, so that it differs from sign-off only in timing the
+# tiles as netlists. The router's timer reads an output budget against the reference register's early
+# clock latency, where OpenSTA takes the late one: 64 ps apart on one far tile's output.
 FLAT_BUILD := $(SCRIPTS_BUILD)/flat_timing
+FLAT_TIMER ?= sta
+FLAT_TILE_CLOCK := clk
 FLAT_TILE_NETLIST ?= $(TILE_FINAL_NETLIST)
 FLAT_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
 FLAT_TILE_SPEF ?= $(TILE_RUN)/parasitics/CORNER.spef
@@ -108,7 +113,9 @@ check-flat-timing:
 	  FLAT_TOP_SPEF=$$(echo $(FLAT_TOP_SPEF_FILE) | sed s/CORNER/$$corner/) \
 	  FLAT_BLOCK_SPEF=$$(echo $(FLAT_TILE_SPEF) | sed s/CORNER/$$corner/) FLAT_BLOCKS="$(TILES)" \
 	  FLAT_SDC=$$(echo $(FLAT_SDC) | sed s/MODE/$$mode/) FLAT_REPORT=$(FLAT_BUILD)/$${mode}_$$corner.rpt \
-	    $(call layout_script,scripts/flat_timing.tcl,$(FLAT_BUILD)/$${mode}_$$corner.log,$(SCRIPTS_THREADS)); \
+	  FLAT_TILE_CLOCK=$(FLAT_TILE_CLOCK) \
+	    $(FLAT_TIMER) -no_init -no_splash -threads $(SCRIPTS_THREADS) -exit scripts/flat_timing.tcl \
+	    > $(FLAT_BUILD)/$${mode}_$$corner.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|PASS|ok)' $(FLAT_BUILD)/$${mode}_$$corner.log || tail -3 $(FLAT_BUILD)/$${mode}_$$corner.log; \
 	  test $$status = 0 || failed=1; \
 	done; test $$failed = 0
