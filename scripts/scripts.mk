@@ -92,6 +92,9 @@ check-clock-levels:
 # clock latency, where OpenSTA takes the late one: 64 ps apart on one far tile's output.
 FLAT_BUILD := $(SCRIPTS_BUILD)/flat_timing
 FLAT_TIMER ?= sta
+# The libraries that sign-off timed with: the kit's, and its run-time copies of the sequential ones,
+# whose clock gates pass the clock with the test enable held high
+flat_libs = $(foreach lib,$(call kit_libs,$(1)),$(if $(findstring _SEQ_,$(lib)),$(TOP_RUN)/liberty$(lib),$(lib)))
 FLAT_TILE_CLOCK := clk
 FLAT_TILE_NETLIST ?= $(TILE_FINAL_NETLIST)
 FLAT_TOP_NETLIST ?= $(TOP_FINAL_NETLIST)
@@ -108,7 +111,7 @@ check-flat-timing:
 	  mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; checks=$$(echo $${rest#*:} | tr + ' '); \
 	  hops="$(FLAT_HOPS_func)"; test $$mode = shift && hops="$(FLAT_HOPS_shift)"; \
 	  FLAT_TOP=tdr_top FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_CHECKS="$$checks" FLAT_HOPS="$$hops" \
-	  FLAT_LEFS="$(KIT_LEFS)" FLAT_LIBS="$(call kit_libs,$${corner})" \
+	  FLAT_LEFS="$(KIT_LEFS)" FLAT_LIBS="$(call flat_libs,$${corner})" \
 	  FLAT_NETLISTS="$(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST)" \
 	  FLAT_TOP_SPEF=$$(echo $(FLAT_TOP_SPEF_FILE) | sed s/CORNER/$$corner/) \
 	  FLAT_BLOCK_SPEF=$$(echo $(FLAT_TILE_SPEF) | sed s/CORNER/$$corner/) FLAT_BLOCKS="$(TILES)" \
