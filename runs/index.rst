@@ -657,3 +657,14 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - 0
      - 14,350
      - ``top_closure_5.rst``
+   * - flat-1
+     - both
+     - 68ef46f, project flat timing check on top-46's layout
+     - flat timing, func and shift at SS and FF
+     - +1.1
+     - 0
+     - +1.5
+     - -
+     - -
+     - -
+     - ``flat_timing.rst``
