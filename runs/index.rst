@@ -668,3 +668,25 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - -
      - -
      - ``flat_timing.rst``
+   * - release-1
+     - tile
+     - 60e150a, ``make signoff`` from a clean checkout (project checks at 68ef46f)
+     - tile build, views and whole sign-off run with record (SIGNOFF PASS, 26 passed)
+     - +1.9
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 11,261
+     - ``release.rst``
+   * - release-1
+     - top
+     - 60e150a, ``make signoff`` from a clean checkout (project checks at 68ef46f)
+     - top build on those views, whole sign-off run with record (SIGNOFF PASS, 29 passed), project checks (all PASS)
+     - +0.13
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 14,350
+     - ``release.rst``

@@ -32,3 +32,9 @@ saturation needs about 65,000 hits on one counter, and one inverse-remap candida
 shift of 6, which REMAP_REACH 4 refuses. At the top, two survivors change only test-mode reset
 release and R5 data while ``phy_rd_valid`` is low, which the specification does not define.
 The top's check was not rerun after the last bench change, which only added tests.
+
+The top's check in runs top-46 and release-1 caught 27 of 30 (90%) and 20 of 20 in control logic,
+and named three survivors. Two are those above: ``test_mode`` stuck at 0 in the core reset's
+release (survivor 14) and the R5 skid buffer's ``in_valid`` stuck at 1 (survivor 19). The third
+(survivor 18) inverts bit 2 of array 1's retiring sequence number where tile 3's write port 1 reads
+it to clear its words in flight. It is not explained yet, and no test catches it.
