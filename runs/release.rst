@@ -3,8 +3,8 @@ make signoff at commit 60e150a (run release-1)
 
 ``make signoff`` ran on a clean clone of commit 60e150a with an empty build folder: synthesis,
 layout, ECOs and views of the tile, its whole sign-off run, the top's layout to GDS on those views,
-its whole sign-off run, and the project's checks. The clone sat beside the locked limits, so both
-sign-off runs compared them (``lock`` passed at both levels). Before the project's checks began, the
+its whole sign-off run, and the project's checks. Both sign-off runs compared their configurations
+with the locked limits (``lock`` passed at both levels). Before the project's checks began, the
 clone was moved to commit 68ef46f, whose changes from 60e150a are the flat timing check
 (``runs/flat_timing.rst``) and ``tools/README.rst``; the layout scripts, constraints and RTL are the
 same at both commits.
