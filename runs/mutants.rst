@@ -37,4 +37,9 @@ The top's check in runs top-46 and release-1 caught 27 of 30 (90%) and 20 of 20 
 and named three survivors. Two are those above: ``test_mode`` stuck at 0 in the core reset's
 release (survivor 14) and the R5 skid buffer's ``in_valid`` stuck at 1 (survivor 19). The third
 (survivor 18) inverts bit 2 of array 1's retiring sequence number where tile 3's write port 1 reads
-it to clear its words in flight. It is not explained yet, and no test catches it.
+it to clear its words in flight. No test catches it. From reading the RTL, not from a run: the
+port then clears the flag of seq s XOR 4 in place of seq s, and the flag of s stays set until the
+array retires a word with seq s XOR 4. While it stays set, a beat 0 with seq s waits, so the mutant
+can only delay a word that comes 16 words after s before that later retirement, which the bench's
+runs may never do; the data and their order are unchanged. A test that would catch it needs
+traffic of that port through array 1 that reaches such a delay, and a check on it.
