@@ -18,8 +18,8 @@ Layouts
 
 The tile's final DEF and the top's final DEF are byte for byte those of the build beside run top-46
 (the tile's ECO layout and top-46's), so the pictures ``tile_eco.png`` and ``top_46.png`` show this
-layout. Both sign-off runs
-wrote the same figures to ``runs/signoff.csv`` as before, leaving the file unchanged.
+layout. Both sign-off runs wrote the same figures to ``runs/signoff.csv`` as before, leaving the
+file unchanged.
 
 Sign-off
 --------
