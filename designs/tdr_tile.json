@@ -52,6 +52,7 @@
    "+test=drain",
    "+test=flush",
    "+test=order",
+   "+test=seq_split",
    "+test=reset_core",
    "+test=reset_axi",
    "+test=reset_both +verilator+rand+reset+2 +verilator+seed+11"

@@ -199,6 +199,8 @@ module tdr_tb;
   int wr_words_left[PCS];
   int wr_pause_beat[PCS];
   int wr_bg[PCS];
+  int wr_split_bit[PCS];
+  int wr_split_array[PCS];
   int host_beat[PCS];
   bit wr_taken[PCS];
   int rd_ready_pct[PCS];
@@ -607,7 +609,9 @@ module tdr_tb;
       phy_wr_data[64*p +: 64] = {$urandom(), $urandom()};
       phy_wr_dbi[8*p +: 8] = 8'($urandom());
       phy_wr_ecc[8*p +: 8] = 8'($urandom());
-      if (b == 0 && wr_bg[p] >= 0)
+      if (b == 0 && wr_split_bit[p] >= 0)
+        phy_wr_bg[2*p +: 2] = model.wr_words[p][wr_split_bit[p]] ? 2'(wr_split_array[p]) : 2'(wr_split_array[p] + 1);
+      else if (b == 0 && wr_bg[p] >= 0)
         phy_wr_bg[2*p +: 2] = 2'(wr_bg[p]);
       else
         phy_wr_bg[2*p +: 2] = 2'($urandom());
@@ -2339,6 +2343,33 @@ module tdr_tb;
     drain_all();
   endtask
 
+  // Each PC's words alternate between two arrays by one bit of their seq, so the word 16 older
+  // with the same seq has always left on the same array while the other array carried the words
+  // between. Bank group g steers to array g, and the bank group of beat 0 picks the array from the
+  // seq of the word. Each pass takes one array with one seq bit, 32 words per PC, and must drain.
+  task automatic test_seq_split();
+    power_up();
+    for (int k = 0; k < TILES; k++) begin
+      tile_disable(k);
+      set_steering(k, 32'hE4E4E4E4, 32'hE4E4E4E4);
+      tile_enable(k);
+    end
+    ports_ready();
+
+    for (int a = 0; a < TILE_ARRAYS; a++) begin
+      for (int p = 0; p < PCS; p++) begin
+        wr_split_array[p] = a;
+        wr_split_bit[p] = (a + 1) % 4;
+        send_words(p, 32);
+      end
+      wait_idle(2000, $sformatf("seq bit %0d on array %0d", (a + 1) % 4, a));
+    end
+
+    for (int p = 0; p < PCS; p++)
+      wr_split_bit[p] = -1;
+    drain_all();
+  endtask
+
   task automatic wait_idle_host(int p, int timeout);
     int start;
     start = cycle;
@@ -2619,6 +2650,8 @@ module tdr_tb;
       wr_words_left[p] = 0;
       wr_pause_beat[p] = -1;
       wr_bg[p] = -1;
+      wr_split_bit[p] = -1;
+      wr_split_array[p] = 0;
       rd_ready_pct[p] = 100;
       rd_budget[p] = -1;
       rd_toggle[p] = 0;
@@ -2667,6 +2700,7 @@ module tdr_tb;
       "drain": test_drain();
       "flush": test_flush();
       "order": test_order();
+      "seq_split": test_seq_split();
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
       "reset_both": test_reset_both();
