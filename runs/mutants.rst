@@ -37,9 +37,15 @@ The top's check in runs top-46 and release-1 caught 27 of 30 (90%) and 20 of 20 
 and named three survivors. Two are those above: ``test_mode`` stuck at 0 in the core reset's
 release (survivor 14) and the R5 skid buffer's ``in_valid`` stuck at 1 (survivor 19). The third
 (survivor 18) inverts bit 2 of array 1's retiring sequence number where tile 3's write port 1 reads
-it to clear its words in flight. No test catches it. From reading the RTL, not from a run: the
-port then clears the flag of seq s XOR 4 in place of seq s, and the flag of s stays set until the
-array retires a word with seq s XOR 4. While it stays set, a beat 0 with seq s waits, so the mutant
-can only delay a word that comes 16 words after s before that later retirement, which the bench's
-runs may never do; the data and their order are unchanged. A test that would catch it needs
-traffic of that port through array 1 that reaches such a delay, and a check on it.
+it to clear its words in flight. The port then clears the flag of seq s XOR 4 in place of seq s, and
+the flag of s stays set until array 1 retires a word with seq s XOR 4, so a later beat 0 with seq s
+waits (read from the RTL). With each PC's words in order on one array, that later retirement
+should come before the next word with seq s, which would explain why no run caught it.
+
+The bench run ``seq_split`` was added for it. With identity steering, each PC's beat 0 picks one of
+two arrays by one bit of its word's seq, so that seqs with that bit set go to one array and the
+others to the next; four passes of 32 words a PC cover each array once, the second pass being array
+1 with bit 2. On a build of the bench in which only tile 3's write port 1 had that bit inverted, the
+run failed from cycle 1997 on the round-robin check at tile 3's array 1 (PC 1 waiting since cycle
+1964), and the same build passed with the change switched off. All twelve runs passed one at a time
+on the RTL. The pairs of array and seq bit outside those four passes are not covered.
