@@ -48,4 +48,10 @@ others to the next; four passes of 32 words a PC cover each array once, the seco
 1 with bit 2. On a build of the bench in which only tile 3's write port 1 had that bit inverted, the
 run failed from cycle 1997 on the round-robin check at tile 3's array 1 (PC 1 waiting since cycle
 1964), and the same build passed with the change switched off. All twelve runs passed one at a time
-on the RTL. The pairs of array and seq bit outside those four passes are not covered.
+on the RTL, and in continuous integration at commit 54d0e82. There the sign-off command's mutant
+check still listed survivor 18, so the run does not catch the mutant as the check draws it. The
+hand-made build inverted the bit in the port's comparisons with every seq, while the check's mutant
+inverts it at one comparison (one value of s, not named in its note). If that s has bit 2 clear, its
+words go to array 2 in this run and the array-1 pass never holds its flag. A pass with the
+polarity reversed (seqs with the bit clear to array 1) should catch it; it was not written or run.
+The pairs of array and seq bit outside the four passes are not covered either.
