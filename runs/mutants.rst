@@ -36,11 +36,12 @@ The top's check was not rerun after the last bench change, which only added test
 The top's check in runs top-46 and release-1 caught 27 of 30 (90%) and 20 of 20 in control logic,
 and named three survivors. Two are those above: ``test_mode`` stuck at 0 in the core reset's
 release (survivor 14) and the R5 skid buffer's ``in_valid`` stuck at 1 (survivor 19). The third
-(survivor 18) inverts bit 2 of array 1's retiring sequence number where tile 3's write port 1 reads
-it to clear its words in flight. The port then clears the flag of seq s XOR 4 in place of seq s, and
-the flag of s stays set until array 1 retires a word with seq s XOR 4, so a later beat 0 with seq s
-waits (read from the RTL). With each PC's words in order on one array, that later retirement
-should come before the next word with seq s, which would explain why no run caught it.
+(survivor 18) inverts bit 2 of array 1's retiring sequence number at one of the comparisons with
+which tile 3's write port 1 clears its words in flight, the one for some seq s that the note does
+not name. Read from the RTL: when array 1 retires seq s, the flag of s is then not cleared, and it
+is cleared only when array 1 retires a word with seq s XOR 4, so a later beat 0 with seq s waits
+until then. With each PC's words in order on one array, that retirement should come before the next
+word with seq s, which would explain why no run caught it.
 
 The bench run ``seq_split`` was added for it. With identity steering, each PC's beat 0 picks one of
 two arrays by one bit of its word's seq, so that seqs with that bit set go to one array and the
@@ -51,7 +52,7 @@ run failed from cycle 1997 on the round-robin check at tile 3's array 1 (PC 1 wa
 on the RTL, and in continuous integration at commit 54d0e82. There the sign-off command's mutant
 check still listed survivor 18, so the run does not catch the mutant as the check draws it. The
 hand-made build inverted the bit in the port's comparisons with every seq, while the check's mutant
-inverts it at one comparison (one value of s, not named in its note). If that s has bit 2 clear, its
+inverts it at one. If that s has bit 2 clear, its
 words go to array 2 in this run and the array-1 pass never holds its flag. A pass with the
 polarity reversed (seqs with the bit clear to array 1) should catch it; it was not written or run.
 The pairs of array and seq bit outside the four passes are not covered either.
