@@ -84,17 +84,30 @@ $(TILE_FINAL)/tdr_tile.def: $(TILE_RESULTS)/6_final.gds
 # Views for the top, each corner's timing model in a session of its own, as a session with several
 # corners gives every model the slow clock-to-output. The set_driving_cell lines are left out, since
 # the model would count the port driver into every arc.
+# The parasitics come from OpenROAD's extractor, which sign-off uses; the router's own extraction
+# read the tile's clock arrivals earlier.
+TILE_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+TILE_EXTRACT_LEFS := $(TILE_PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(TILE_PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+# $(call tile_extract,DEF,SPEF)
+tile_extract = EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) EXTRACT_PLATFORM_DIR=$(TILE_PLATFORM_DIR) EXTRACT_LEFS="$(TILE_EXTRACT_LEFS)" \
+  openroad -no_splash -no_init -threads 1 -exit flow/common/extract.tcl > $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
 TILE_VIEWS := $(TILE_BUILD)/views
 TILE_CORNERS := slow typical fast
 TILE_CORNER_LIBS_slow = $(TILE_LIBS)
 TILE_CORNER_LIBS_typical = $(subst _SS_,_TT_,$(TILE_LIBS))
 TILE_CORNER_LIBS_fast = $(subst _SS_,_FF_,$(TILE_LIBS))
-$(TILE_VIEWS)/tdr_tile.lef: $(TILE_RESULTS)/6_final.odb flow/tile/views.tcl $(TILE_SDC)
+$(TILE_BUILD)/rcx/tdr_tile.spef: $(TILE_RESULTS)/6_final.odb flow/common/extract.tcl
+	mkdir -p $(@D)
+	$(call tile_extract,$(TILE_RESULTS)/6_final.def,$@)
+
+$(TILE_VIEWS)/tdr_tile.lef: $(TILE_RESULTS)/6_final.odb $(TILE_BUILD)/rcx/tdr_tile.spef flow/tile/views.tcl $(TILE_SDC)
 	rm -rf $(TILE_VIEWS)
 	mkdir -p $(TILE_VIEWS)
 	sed '/set_driving_cell/d' $(TILE_SDC) > $(TILE_VIEWS)/tdr_tile_views.sdc
 	$(foreach corner,$(TILE_CORNERS),TILE_ODB=$< TILE_CORNER=$(corner) TILE_CORNER_LIBS="$(TILE_CORNER_LIBS_$(corner))" \
-	  TILE_VIEW_SDC=$(TILE_VIEWS)/tdr_tile_views.sdc TILE_VIEWS=$(TILE_VIEWS) \
+	  TILE_VIEW_SDC=$(TILE_VIEWS)/tdr_tile_views.sdc TILE_VIEWS=$(TILE_VIEWS) TILE_VIEW_SPEF=$(TILE_BUILD)/rcx/tdr_tile.spef \
 	  $(call layout_script,flow/tile/views.tcl,$(TILE_VIEWS)/views_$(corner).log,$(TILE_THREADS)) &&) true
 	for corner in $(TILE_CORNERS); do test -s $(TILE_VIEWS)/tdr_tile_$$corner.lib && test -s $(TILE_VIEWS)/tdr_tile_$$corner.spef || exit 1; done
 
@@ -157,12 +170,16 @@ $(TILE_ECO)/tdr_tile.gds: $(TILE_ECO)/tdr_tile.odb
 	cp $(TILE_ECO_RESULTS)/6_final.gds $@
 
 TILE_ECO_VIEWS := $(TILE_ECO)/views
-$(TILE_ECO_VIEWS)/tdr_tile.lef: $(TILE_ECO)/tdr_tile.odb flow/tile/views.tcl $(TILE_SDC)
+$(TILE_ECO)/rcx/tdr_tile.spef: $(TILE_ECO)/tdr_tile.odb flow/common/extract.tcl
+	mkdir -p $(@D)
+	$(call tile_extract,$(TILE_ECO)/tdr_tile.def,$@)
+
+$(TILE_ECO_VIEWS)/tdr_tile.lef: $(TILE_ECO)/tdr_tile.odb $(TILE_ECO)/rcx/tdr_tile.spef flow/tile/views.tcl $(TILE_SDC)
 	rm -rf $(TILE_ECO_VIEWS)
 	mkdir -p $(TILE_ECO_VIEWS)
 	sed '/set_driving_cell/d' $(TILE_SDC) > $(TILE_ECO_VIEWS)/tdr_tile_views.sdc
 	$(foreach corner,$(TILE_CORNERS),TILE_ODB=$< TILE_CORNER=$(corner) TILE_CORNER_LIBS="$(TILE_CORNER_LIBS_$(corner))" \
-	  TILE_VIEW_SDC=$(TILE_ECO_VIEWS)/tdr_tile_views.sdc TILE_VIEWS=$(TILE_ECO_VIEWS) \
+	  TILE_VIEW_SDC=$(TILE_ECO_VIEWS)/tdr_tile_views.sdc TILE_VIEWS=$(TILE_ECO_VIEWS) TILE_VIEW_SPEF=$(TILE_ECO)/rcx/tdr_tile.spef \
 	  $(call layout_script,flow/tile/views.tcl,$(TILE_ECO_VIEWS)/views_$(corner).log,$(TILE_ECO_THREADS)) &&) true
 	for corner in $(TILE_CORNERS); do test -s $(TILE_ECO_VIEWS)/tdr_tile_$$corner.lib && test -s $(TILE_ECO_VIEWS)/tdr_tile_$$corner.spef || exit 1; done
 

@@ -4,15 +4,13 @@ foreach lib $::env(TILE_CORNER_LIBS) { read_liberty $lib }
 read_db $::env(TILE_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(TILE_VIEW_SDC)
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 set views $::env(TILE_VIEWS)
 set corner $::env(TILE_CORNER)
 
-# Parasitics; the kit has one set of extraction rules, so every corner's SPEF has the same values
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $views/tdr_tile_$corner.spef
+# Parasitics from OpenROAD's extractor, as sign-off's (flow/common/extract.tcl). The kit has one
+# set of extraction rules, so every corner's SPEF holds the same values.
+file copy -force $::env(TILE_VIEW_SPEF) $views/tdr_tile_$corner.spef
 read_spef $views/tdr_tile_$corner.spef
 
 # The model counts source latency into every arc, which the top supplies itself

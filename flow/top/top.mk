@@ -48,14 +48,15 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/top/route.tcl
 # Parasitics of a routed stage from OpenROAD's extractor, as sign-off extracts them, for the ECO's
 # timing: $(call top_extract,STAGE)
 top_extract = mkdir -p $(TOP_BUILD)/logs && \
-    TOP_EXTRACT_DEF=$(TOP_RESULTS)/$(1).def TOP_EXTRACT_SPEF=$(TOP_RESULTS)/$(1)_rcx.spef \
-    openroad -no_splash -no_init -threads 1 -exit $(TOP_FLOW)/extract.tcl > $(TOP_BUILD)/logs/$(1)_rcx.log 2>&1 \
+    EXTRACT_DEF=$(TOP_RESULTS)/$(1).def EXTRACT_SPEF=$(TOP_RESULTS)/$(1)_rcx.spef EXTRACT_PLATFORM_DIR=$(TOP_PLATFORM_DIR) \
+    EXTRACT_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_LVT_CELL_LEF) $(TOP_SLVT_CELL_LEF) $(TOP_TILE_LEF)" \
+    openroad -no_splash -no_init -threads 1 -exit flow/common/extract.tcl > $(TOP_BUILD)/logs/$(1)_rcx.log 2>&1 \
     || { tail -20 $(TOP_BUILD)/logs/$(1)_rcx.log; exit 1; }
-$(TOP_RESULTS)/5_route_rcx.spef: $(TOP_RESULTS)/5_route.odb flow/top/extract.tcl
+$(TOP_RESULTS)/5_route_rcx.spef: $(TOP_RESULTS)/5_route.odb flow/common/extract.tcl
 	$(call top_extract,5_route)
-$(TOP_RESULTS)/5_2_eco_rcx.spef: $(TOP_RESULTS)/5_2_eco.odb flow/top/extract.tcl
+$(TOP_RESULTS)/5_2_eco_rcx.spef: $(TOP_RESULTS)/5_2_eco.odb flow/common/extract.tcl
 	$(call top_extract,5_2_eco)
-$(TOP_RESULTS)/5_4_reroute_rcx.spef: $(TOP_RESULTS)/5_4_reroute.odb flow/top/extract.tcl
+$(TOP_RESULTS)/5_4_reroute_rcx.spef: $(TOP_RESULTS)/5_4_reroute.odb flow/common/extract.tcl
 	$(call top_extract,5_4_reroute)
 
 # ECO on the routed database: the last setup, hold and slew misses on extracted wires
