@@ -178,6 +178,14 @@ export TOP_TRIM_CANDIDATES = 8
 # A chain stretch on a path that still misses is routed again above this slew at its far end, against
 # about 120 ps at the end of a straight 120 um on M7
 export TOP_TRIM_REROUTE_SLEW_PS = 200
+# or whose wire runs this many times the distance between its pins: on the tile views of sign-off's
+# extraction, the first stretches of tile 5's worst PHY inputs took 164 to 200 um of wire for 91 to
+# 116 um, in jogs through M6 beside the crowded M7 at the spine's south end
+export TOP_TRIM_REROUTE_DETOUR = 1.2
+export TOP_TRIM_REROUTE_MARGIN_PS = 10
+# A chain on a path that still misses is respaced where its longest stretch runs this much over an even
+# share of its length
+export TOP_TRIM_RESPACE_RATIO = 1.1
 
 # Final database
 # Each threshold voltage needs fill of its own beside its cells

@@ -31,8 +31,52 @@ foreach name $names {
     lappend nets $net
 }
 
-if {[llength $nets]} {
+# Repeaters respaced by the trim: moved, legalized around the cells that stay, and their wires routed again
+set file [open [results 5_3_trim_respace.txt]]
+set moves [lsearch -all -inline -not [split [read $file] "\n"] {}]
+close $file
+set moved {}
+if {[llength $moves] || [llength $nets]} {
     global_route -start_incremental
+}
+foreach move $moves {
+    lassign $move name x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "reroute: no repeater $name"
+    }
+    set box [$inst getBBox]
+    $inst setDoNotTouch 0
+    $inst setLocation [expr {$x - ([$box xMax] - [$box xMin]) / 2}] [expr {$y - ([$box yMax] - [$box yMin]) / 2}]
+    $inst setPlacementStatus PLACED
+    lappend moved $inst
+}
+if {[llength $moved]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $moved $inst] >= 0} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach inst $moved {
+        $inst setDoNotTouch 1
+        lassign [$inst getLocation] x y
+        puts [format "reroute: %s placed at %.2f %.2f" [$inst getName] [microns $x] [microns $y]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [lsearch -exact $nets $net] < 0} {
+                lappend nets $net
+            }
+        }
+    }
+}
+
+if {[llength $nets]} {
     foreach net $nets {
         $net setDoNotTouch 0
         odb::dbWire_destroy [$net getWire]
@@ -52,5 +96,5 @@ if {[llength $nets]} {
         error "reroute: $violations routing violations, in [results 5_4_reroute_drc.rpt]"
     }
 }
-puts "reroute: [llength $nets] stretches routed again"
+puts "reroute: [llength $moved] repeaters respaced, [llength $nets] stretches routed again"
 save_stage 5_4_reroute

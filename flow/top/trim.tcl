@@ -186,37 +186,106 @@ eco_summary "after the clock trim"
 
 # Stretches to route again
 # A chain stretch on a path that still misses, with a slew over TOP_TRIM_REROUTE_SLEW_PS at its far
-# end, is listed in STAGE_reroute.txt, and reroute.tcl routes it anew. An output port path counts as
-# tile_slacks reads it.
+# end, is listed in STAGE_reroute.txt, and reroute.tcl routes it anew. So is a stretch whose wire runs
+# over TOP_TRIM_REROUTE_DETOUR times the distance between its pins, on a path with less than
+# TOP_TRIM_REROUTE_MARGIN_PS of slack, since this reading of output paths is a few ps off sign-off's.
+# An output port path counts as tile_slacks reads it.
 set reroute_limit $::env(TOP_TRIM_REROUTE_SLEW_PS)
+set detour_limit $::env(TOP_TRIM_REROUTE_DETOUR)
+set reroute_margin $::env(TOP_TRIM_REROUTE_MARGIN_PS)
 set reroute {}
+set respace {}
+
+# Repeaters of a chain on a missing path, spaced evenly between its fixed ends. Each keeps its x and
+# moves along the spine, to where its share of the chain's length ends; reroute.tcl places and routes
+# them. At fixed spacing the last stretch to a tile pin can be half as long as the others, and the
+# wire's delay grows with the square of a stretch.
+proc respace_chain {pins} {
+    upvar respace respace
+    set repeaters {}
+    set first -1
+    set last -1
+    for {set i 0} {$i < [llength $pins]} {incr i} {
+        set pin [lindex $pins $i]
+        if {[get_property $pin is_port]} continue
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {![string match spine_repeater* [$inst getName]]} continue
+        if {$first < 0} { set first $i }
+        set last $i
+        if {[lsearch -exact $repeaters $inst] < 0} { lappend repeaters $inst }
+    }
+    if {[llength $repeaters] == 0 || $first == 0 || $last == [llength $pins] - 1} return
+    if {[dict exists $respace [[lindex $repeaters 0] getName]]} return
+    set from [sta::sta_to_db_pin [lindex $pins [expr {$first - 1}]]]
+    set to [sta::sta_to_db_pin [lindex $pins [expr {$last + 1}]]]
+    if {$from eq "NULL" || $to eq "NULL"} return
+    lassign [$from getAvgXY] found x0 y0
+    lassign [$to getAvgXY] found x1 y1
+    set points [list [list $x0 $y0]]
+    foreach inst $repeaters {
+        set box [$inst getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    lappend points [list $x1 $y1]
+    set stretches {}
+    foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+        lappend stretches [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+    }
+    set length [tcl::mathop::+ {*}$stretches]
+    set share [expr {double($length) / [llength $stretches]}]
+    if {[tcl::mathfunc::max {*}$stretches] <= $::env(TOP_TRIM_RESPACE_RATIO) * $share} return
+    set direction [expr {$y1 >= $y0 ? 1 : -1}]
+    set k 0
+    foreach inst $repeaters point [lrange $points 1 end-1] {
+        incr k
+        set x [lindex $point 0]
+        set y [expr {round($y0 + $direction * ($k * $share - abs($x - $x0)))}]
+        dict set respace [$inst getName] [list $x $y]
+    }
+    puts [format "trim: chain of %s respaced, stretches %s um, each %.1f um now" [[lindex $repeaters 0] getName] \
+        [join [lmap stretch $stretches { format %.1f [expr {$stretch / 1000.0}] }] " "] [expr {$share / 1000.0}]]
+}
+
 set tile_inputs [get_pins -of_objects [get_cells $tiles] -filter "direction == input"]
 set tile_outputs [get_pins -of_objects [get_cells $tiles] -filter "direction == output"]
 if {$::env(TOP_TRIM_REROUTE)} {
     foreach path_end [concat \
-            [find_timing_paths -to $tile_inputs -path_delay max -scene slow -group_path_count 2000 -slack_max 0] \
-            [find_timing_paths -through $tile_outputs -path_delay max -scene slow -group_path_count 2000 -slack_max 0]] {
+            [find_timing_paths -to $tile_inputs -path_delay max -scene slow -group_path_count 2000 \
+                -slack_max $reroute_margin] \
+            [find_timing_paths -through $tile_outputs -path_delay max -scene slow -group_path_count 2000 \
+                -slack_max $reroute_margin]] {
         set slack [sta::time_sta_ui [$path_end slack]]
         if {[get_property [$path_end pin] is_port]} {
             set slack [expr {$slack + $spread - [sta::time_sta_ui [$path_end crpr]]}]
         }
-        if {$slack >= 0} continue
+        if {$slack >= $reroute_margin} continue
+        if {$slack < 0} {
+            respace_chain [[$path_end path] pins]
+        }
         foreach pin [[$path_end path] pins] {
             if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
-            if {[get_property $pin slew_max] <= $reroute_limit} continue
             set iterm [sta::sta_to_db_pin $pin]
             set load [$iterm getInst]
             if {![string match spine_repeater* [$load getName]] && ![[$load getMaster] isBlock]} continue
             set net [$iterm getNet]
             set driver ""
             foreach other [$net getITerms] {
-                if {[$other isOutputSignal]} { set driver [$other getInst] }
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                    set driver_pin $other
+                }
             }
             if {$driver eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
             if {![string match spine_repeater* [$driver getName]] && ![string match input* [$driver getName]]} continue
+            lassign [$driver_pin getAvgXY] found x0 y0
+            lassign [$iterm getAvgXY] found x1 y1
+            set distance [expr {max(1.0, (abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0)}]
+            set wire [expr {[[$net getWire] getLength] / 1000.0}]
+            set slow [expr {$slack < 0 && [get_property $pin slew_max] > $reroute_limit}]
+            if {!$slow && $wire <= $detour_limit * $distance} continue
             if {![dict exists $reroute [$net getName]]} {
-                puts [format "trim: %s to route again (%.1f ps of slew at %s, %.1f um of wire)" [$net getName] \
-                    [get_property $pin slew_max] [get_full_name $pin] [expr {[[$net getWire] getLength] / 1000.0}]]
+                puts [format "trim: %s to route again (%.1f ps of slew at %s, %.1f um of wire for %.1f um)" \
+                    [$net getName] [get_property $pin slew_max] [get_full_name $pin] $wire $distance]
             }
             dict set reroute [$net getName] $net
         }
@@ -225,5 +294,10 @@ if {$::env(TOP_TRIM_REROUTE)} {
 puts "trim: [dict size $reroute] stretches to route again"
 set file [open [results $::env(TOP_TRIM_TO)_reroute.txt] w]
 puts $file [join [dict keys $reroute] "\n"]
+close $file
+set file [open [results $::env(TOP_TRIM_TO)_respace.txt] w]
+dict for {name place} $respace {
+    puts $file "$name $place"
+}
 close $file
 save_stage $::env(TOP_TRIM_TO)
