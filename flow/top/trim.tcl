@@ -60,7 +60,8 @@ proc tile_hold {tile} {
     set outputs [get_pins -of_objects [get_cells $tile] -filter "direction == output"]
     set worst none
     foreach scene {fast shift_fast} {
-        foreach paths [list [find_timing_paths -to $inputs -scene $scene -path_delay min -group_path_count 20] \
+        foreach paths [list \
+                [find_timing_paths -to $inputs -scene $scene -path_delay min -group_path_count 20] \
                 [find_timing_paths -through $outputs -scene $scene -path_delay min -group_path_count 20]] {
             foreach path $paths {
                 set slack [sta::time_sta_ui [$path slack]]
@@ -94,7 +95,8 @@ proc choices {buffers deltas} {
         foreach choice $all {
             lassign $choice picked sum
             foreach cell $cells {
-                lappend next [list [concat $picked [list $cell]] [expr {$sum + [dict get $deltas $inst $cell]}]]
+                lappend next [list [concat $picked [list $cell]] \
+                    [expr {$sum + [dict get $deltas $inst $cell]}]]
             }
         }
         set all $next
@@ -141,14 +143,15 @@ foreach round {1 2} {
             set aim [expr {min($aim, $base - 3.0 * ($hold_margin - $hold))}]
         }
         set aim [expr {min($high, max($low, $aim))}]
-        puts [format "trim: %s at %.1f ps, inputs %.1f outputs %.1f ps, %d buffers of its own, aim %.1f ps (%.1f to %.1f)" \
-            $tile $base $in_slack $out_slack [llength $buffers] $aim $low $high]
+        puts [format "trim: %s at %.1f ps, inputs %.1f outputs %.1f ps, %d buffers of its own,\
+            aim %.1f ps (%.1f to %.1f)" $tile $base $in_slack $out_slack [llength $buffers] $aim $low $high]
         set ranked [lsort -real -index 0 [lmap choice [choices $buffers $deltas] {
             lassign $choice cells sum
             list [expr {abs($base + $sum - $aim)}] $cells
         }]]
         set best ""
-        foreach cells [concat [list $start] [lmap entry [lrange $ranked 0 [expr {$candidates - 1}]] { lindex $entry 1 }]] {
+        foreach cells [concat [list $start] \
+                [lmap entry [lrange $ranked 0 [expr {$candidates - 1}]] { lindex $entry 1 }]] {
             foreach buffer $buffers cell $cells {
                 set_master [lindex $buffer 0] $cell
             }
@@ -157,9 +160,9 @@ foreach round {1 2} {
             set hold [tile_hold $tile]
             set worst [expr {min($in_slack, $out_slack, $hold - $hold_margin)}]
             set fits [expr {[level_spread $levels] <= $spread_limit}]
-            puts [format "trim: %s %s: inputs %.1f outputs %.1f ps, level %.1f ps, spread %.1f ps, hold %.1f ps%s" \
-                $tile [join $cells " "] $in_slack $out_slack [dict get $levels $tile] [level_spread $levels] $hold \
-                [expr {$fits ? "" : " (out of bounds)"}]]
+            puts [format "trim: %s %s: inputs %.1f outputs %.1f ps, level %.1f ps, spread %.1f ps,\
+                hold %.1f ps%s" $tile [join $cells " "] $in_slack $out_slack [dict get $levels $tile] \
+                [level_spread $levels] $hold [expr {$fits ? "" : " (out of bounds)"}]]
             if {$fits && ($best eq "" || $worst > [lindex $best 1] + 0.05)} {
                 set best [list $cells $worst]
             }
@@ -276,7 +279,8 @@ if {$::env(TOP_TRIM_REROUTE)} {
                 }
             }
             if {$driver eq "" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
-            if {![string match spine_repeater* [$driver getName]] && ![string match input* [$driver getName]]} continue
+            if {![string match spine_repeater* [$driver getName]] && \
+                    ![string match input* [$driver getName]]} continue
             lassign [$driver_pin getAvgXY] found x0 y0
             lassign [$iterm getAvgXY] found x1 y1
             set distance [expr {max(1.0, (abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0)}]
