@@ -182,9 +182,8 @@ set short {}
 foreach scene {fast shift_fast} {
     foreach path_end [find_timing_paths -path_delay min -scene $scene -group_path_count 2000 \
             -slack_max [expr {$margin + 20.0}]] {
-        set pins [[$path_end path] pins]
-        if {![get_property [lindex $pins 0] is_port] && ![get_property [lindex $pins end] is_port]} continue
-        set slack [expr {[sta::time_sta_ui [$path_end slack]] - [sta::time_sta_ui [$path_end crpr]]}]
+        if {![port_path $path_end]} continue
+        set slack [signoff_hold_slack $path_end]
         set end [get_full_name [$path_end pin]]
         if {$slack < $margin && (![dict exists $short $end] || $slack < [lindex [dict get $short $end] 1])} {
             dict set short $end [list $scene $slack]

@@ -1,4 +1,4 @@
-# Clock levels and slack summaries shared by the ECO stages (eco.tcl, trim.tcl)
+# Clock levels and slacks shared by the ECO stages (eco.tcl, trim.tcl)
 
 # Worst setup and hold slack of each scene
 proc eco_summary {when} {
@@ -51,4 +51,20 @@ proc lowest_level {levels} {
 
 proc level_spread {levels} {
     expr {[tcl::mathfunc::max {*}[dict values $levels]] - [lowest_level $levels]}
+}
+
+# A path that starts or ends at a port of the top
+proc port_path {path_end} {
+    set pins [[$path_end path] pins]
+    expr {[get_property [lindex $pins 0] is_port] || [get_property [lindex $pins end] is_port]}
+}
+
+# Hold slack as sign-off reads it. Sign-off credits no common clock path on a port path, so the
+# router's credit is taken off there.
+proc signoff_hold_slack {path_end} {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {[port_path $path_end]} {
+        set slack [expr {$slack - [sta::time_sta_ui [$path_end crpr]]}]
+    }
+    return $slack
 }

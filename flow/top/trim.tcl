@@ -64,11 +64,7 @@ proc tile_hold {tile} {
                 [find_timing_paths -to $inputs -scene $scene -path_delay min -group_path_count 20] \
                 [find_timing_paths -through $outputs -scene $scene -path_delay min -group_path_count 20]] {
             foreach path $paths {
-                set slack [sta::time_sta_ui [$path slack]]
-                set pins [[$path path] pins]
-                if {[get_property [lindex $pins 0] is_port] || [get_property [lindex $pins end] is_port]} {
-                    set slack [expr {$slack - [sta::time_sta_ui [$path crpr]]}]
-                }
+                set slack [signoff_hold_slack $path]
                 if {$worst eq "none" || $slack < $worst} {
                     set worst $slack
                 }
