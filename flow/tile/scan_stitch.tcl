@@ -1,5 +1,7 @@
 # Scan chains stitched by location after the first global placement
 
+source [file join [file dirname [info script]] .. common scan_order.tcl]
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set chain_count 16
@@ -26,29 +28,15 @@ proc port_buffer {block net location} {
   return $inst
 }
 
-# Flip-flops by x, cut into equal strips; each chain runs north through the west half of its strip
-# and back south through the east half, so both of its ends lie on the south side
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops [list [lindex [$inst getLocation] 0] [lindex [$inst getLocation] 1] $inst]
-  }
-}
-set flops [lsort -integer -index 0 $flops]
-set total [llength $flops]
+# Chains by strips of the flip-flops sorted by x, both ends of each on the south side
+set orders [scan_chain_orders $block $chain_count]
+set lengths [lmap order $orders { llength $order }]
+set total [tcl::mathop::+ {*}$lengths]
 if {$total < $chain_count} { utl::error FLW 821 "only $total scan flip-flops" }
 
-set lengths {}
 set stale {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set first [expr {$chain * $total / $chain_count}]
-  set last [expr {($chain + 1) * $total / $chain_count - 1}]
-  set strip [lrange $flops $first $last]
-  set half [expr {[llength $strip] / 2}]
-  set north [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-  set south [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
-  set order [lmap entry [concat $north $south] { lindex $entry 2 }]
-  lappend lengths [llength $order]
+  set order [lindex $orders $chain]
 
   # scan_in through its port buffer to the first SI
   set in_net [port_net $block "scan_in\[$chain\]"]

@@ -46,7 +46,7 @@ $(TILE_RESULTS)/1_synth.odb: $(TILE_RESULTS)/1_2_yosys.v
 $(TILE_RESULTS)/2_floorplan.odb: $(TILE_RESULTS)/1_synth.odb flow/tile/config.mk flow/tile/pins.tcl flow/tile/floorplan.tcl flow/tile/scan_swap.tcl flow/tile/pdn.tcl
 	$(TILE_FLOW) do-floorplan
 
-$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb flow/tile/port_buffers.tcl flow/tile/padding.tcl flow/tile/scan_stitch.tcl flow/tile/place.tcl flow/tile/port_buffers_again.tcl
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/2_floorplan.odb flow/tile/port_buffers.tcl flow/tile/padding.tcl flow/tile/scan_stitch.tcl flow/tile/place.tcl flow/tile/port_buffers_again.tcl flow/common/scan_order.tcl
 	$(TILE_FLOW) do-place
 
 $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb flow/tile/cts_wires.tcl flow/tile/cts.tcl flow/tile/port_buffers_again.tcl

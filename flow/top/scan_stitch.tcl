@@ -1,5 +1,7 @@
 # Spine scan chains 32 to 35, stitched by location after global placement
 
+source [file join [file dirname [info script]] .. common scan_order.tcl]
+
 set block [ord::get_db_block]
 set first_chain 32
 set chain_count 4
@@ -28,32 +30,18 @@ proc port_buffer {block net location} {
 
 # Chains by strips
 # The spine is tall and narrow, and its scan ports sit at the south end. Each chain takes a strip of
-# the flip-flops sorted by x, runs north through the west half of its strip and back south through
-# the east half, so both of its ends lie near the ports.
-set flops {}
-foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
-        lappend flops [list {*}[$inst getLocation] $inst]
-    }
-}
-set flops [lsort -integer -index 0 $flops]
-set total [llength $flops]
+# the flip-flops sorted by x and ends on the strip's south side, near the ports.
+set orders [scan_chain_orders $block $chain_count]
+set lengths [lmap order $orders { llength $order }]
+set total [tcl::mathop::+ {*}$lengths]
 if {$total < 4 * $chain_count} {
     utl::error FLW 841 "only $total scan flip-flops"
 }
 
-set lengths {}
 set stale {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set port [expr {$first_chain + $chain}]
-    set first [expr {$chain * $total / $chain_count}]
-    set last [expr {($chain + 1) * $total / $chain_count - 1}]
-    set strip [lrange $flops $first $last]
-    set half [expr {[llength $strip] / 2}]
-    set north [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
-    set south [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
-    set order [lmap entry [concat $north $south] { lindex $entry 2 }]
-    lappend lengths [llength $order]
+    set order [lindex $orders $chain]
 
     # scan_in through a buffer to the first SI
     set in_net [port_net $block "scan_in\[$port\]"]

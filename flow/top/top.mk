@@ -26,7 +26,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_NETLIST) $(TOP_TILE_LEF) $(TOP_SDC) flow/t
 # Spine placement, port buffers, scan chains and repair
 top-place: $(TOP_RESULTS)/3_place.odb
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb flow/top/place.tcl flow/top/scan_swap.tcl \
-        flow/top/scan_stitch.tcl flow/top/test_bus_buffers.tcl flow/top/config.mk
+        flow/top/scan_stitch.tcl flow/top/test_bus_buffers.tcl flow/top/config.mk flow/common/scan_order.tcl
 	$(call top_layout,place.tcl,3_place)
 
 # Clock tree, constraints again against it, repair at slow and fast
