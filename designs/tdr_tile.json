@@ -2,6 +2,7 @@
  "top": "tdr_tile",
  "files": [
   "rtl/common/tdr_clock_gate.sv",
+  "rtl/tile/tdr_check_window.sv",
   "rtl/tile/tdr_skid.sv",
   "rtl/tile/tdr_wr_port.sv",
   "rtl/tile/tdr_dn_array.sv",

@@ -369,8 +369,14 @@ RTL freeze
 The RTL is frozen at commit 3ab1d89, and with it the tile outline of 2,033
 sites by 655 rows (core 109.8 × 176.9 um, die 111.9 × 179.0 um), which the
 tile floorplan now sets as fixed numbers. A later RTL change needs a reason
-from a report, a review or a failing test, and is listed here with it. None
-has been made since the freeze.
+from a report, a review or a failing test, and is listed here with it.
+
+One change has been made since the freeze, for readability, and it changes
+no logic. Six tile modules each wrote out the window in which their own
+assertions are judged (open from the first reset after the first clock
+edge). That window is now one module, ``tdr_check_window``, which each of
+the six instantiates inside its simulation-only guard. Synthesis reads no
+instance of it and gives both netlists byte for byte as before.
 
 Tile placement and pins
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -267,27 +267,13 @@ module tdr_rd_port (
 
 `ifndef SYNTHESIS
   // Checks
-  // They wait for a clock edge with reset high, other than the first edge. The
-  // reset registers start at random values, and only before the first edge
-  // can their copies differ, so from then on a high reset means that the whole
-  // tile is reset. Both flags get their 0 from an initial block.
-  bit clocked;
-  bit reset_seen;
   bit checking;
 
-  initial begin
-    clocked    = 1'b0;
-    reset_seen = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    clocked <= 1'b1;
-    if (reset && clocked) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-  assign checking = reset_seen & ~reset;
+  tdr_check_window u_check_window (
+    .clk      (clk),
+    .reset    (reset),
+    .checking (checking)
+  );
 
   assert property (@(posedge clk) checking |-> $onehot0(select));
 `endif
