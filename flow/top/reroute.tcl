@@ -47,7 +47,8 @@ foreach move $moves {
     }
     set box [$inst getBBox]
     $inst setDoNotTouch 0
-    $inst setLocation [expr {$x - ([$box xMax] - [$box xMin]) / 2}] [expr {$y - ([$box yMax] - [$box yMin]) / 2}]
+    $inst setLocation [expr {$x - ([$box xMax] - [$box xMin]) / 2}] \
+        [expr {$y - ([$box yMax] - [$box yMin]) / 2}]
     $inst setPlacementStatus PLACED
     lappend moved $inst
 }
@@ -89,7 +90,8 @@ if {[llength $nets]} {
             error "reroute: [$net getName] is left without wires"
         }
         $net setDoNotTouch 1
-        puts [format "reroute: %s has %.1f um of wire" [$net getName] [expr {[[$net getWire] getLength] / 1000.0}]]
+        puts [format "reroute: %s has %.1f um of wire" [$net getName] \
+            [expr {[[$net getWire] getLength] / 1000.0}]]
     }
     set violations [route_violations [results 5_4_reroute_drc.rpt]]
     if {$violations} {

@@ -223,7 +223,8 @@ proc respace_chain {pins} {
     set points [list [list $x0 $y0]]
     foreach inst $repeaters {
         set box [$inst getBBox]
-        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     lappend points [list $x1 $y1]
     set stretches {}
@@ -241,8 +242,9 @@ proc respace_chain {pins} {
         set y [expr {round($y0 + $direction * ($k * $share - abs($x - $x0)))}]
         dict set respace [$inst getName] [list $x $y]
     }
-    puts [format "trim: chain of %s respaced, stretches %s um, each %.1f um now" [[lindex $repeaters 0] getName] \
-        [join [lmap stretch $stretches { format %.1f [expr {$stretch / 1000.0}] }] " "] [expr {$share / 1000.0}]]
+    set lengths [lmap stretch $stretches { format %.1f [expr {$stretch / 1000.0}] }]
+    puts [format "trim: chain of %s respaced, stretches %s um, each %.1f um now" \
+        [[lindex $repeaters 0] getName] [join $lengths " "] [expr {$share / 1000.0}]]
 }
 
 set tile_inputs [get_pins -of_objects [get_cells $tiles] -filter "direction == input"]
