@@ -322,10 +322,20 @@ package tdr_model;
     int rd_latency_max;
     int rd_latency_min;
 
+    // While test_mode is high the top holds every reset synchronizer released, so rst_n and
+    // axi_aresetn change nothing and the core side keeps its state
+    bit test_mode;
+
     function new();
       for (int k = 0; k < TILES; k++)
         tile[k] = new();
       reset();
+    endfunction
+
+    // rst_n asserted at the top's pin
+    function void core_reset();
+      if (!test_mode)
+        reset();
     endfunction
 
     function void reset();

@@ -30,6 +30,7 @@ module tdr_tb;
   localparam int TBUS_STAGES = 4;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 8;
+  localparam real SCAN_PERIOD_NS = 10.0;
   localparam int AXI_TIMEOUT = 4000;
   localparam int SWEEP_ROUND_CYCLES = 6000;
 
@@ -168,6 +169,8 @@ module tdr_tb;
   bit exact_latency;
   bit check_fairness;
   bit garbage_when_idle;
+  bit clk_stopped;
+  int clock_check_from;
 
   function automatic void fail(string port, string message);
     errors++;
@@ -199,8 +202,7 @@ module tdr_tb;
   int wr_words_left[PCS];
   int wr_pause_beat[PCS];
   int wr_bg[PCS];
-  int wr_split_bit[PCS];
-  int wr_split_array[PCS];
+  int wr_seq_base[PCS];
   int host_beat[PCS];
   bit wr_taken[PCS];
   int rd_ready_pct[PCS];
@@ -276,7 +278,7 @@ module tdr_tb;
     high = $floor(period_ns * 500.0) / 1000.0;
     clk = 0;
     forever begin
-      #(period_ns - high) clk = 1;
+      #(period_ns - high) clk = !clk_stopped;
       #(high) clk = 0;
     end
   end
@@ -561,7 +563,7 @@ module tdr_tb;
       core_reset_req = 0;
       core_reset_at = cycle + 1;
       core_release_at = -1;
-      model.reset();
+      model.core_reset();
       clear_sides();
     end else if (!rst_n && core_left > 0) begin
       core_left--;
@@ -609,8 +611,8 @@ module tdr_tb;
       phy_wr_data[64*p +: 64] = {$urandom(), $urandom()};
       phy_wr_dbi[8*p +: 8] = 8'($urandom());
       phy_wr_ecc[8*p +: 8] = 8'($urandom());
-      if (b == 0 && wr_split_bit[p] >= 0)
-        phy_wr_bg[2*p +: 2] = model.wr_words[p][wr_split_bit[p]] ? 2'(wr_split_array[p]) : 2'(wr_split_array[p] + 1);
+      if (b == 0 && wr_seq_base[p] >= 0)
+        phy_wr_bg[2*p +: 2] = 2'(wr_seq_base[p] + $countones(model.wr_words[p] % SEQ_MODULO));
       else if (b == 0 && wr_bg[p] >= 0)
         phy_wr_bg[2*p +: 2] = 2'(wr_bg[p]);
       else
@@ -747,7 +749,7 @@ module tdr_tb;
     int periods;
     now = $realtime;
     periods = int'((now - axi_edge_time) / period_ns);
-    if (axi_edges > 0 && cycle - both_changed_at > 8 && cycle > 40) begin
+    if (axi_edges > 0 && cycle - both_changed_at > 8 && cycle > clock_check_from) begin
       if (both_low && periods != 1)
         fail("clk_axi_out", $sformatf("rose %0d core cycles after its last edge while both resets are asserted", periods));
       if (!both_low && periods != 2)
@@ -762,7 +764,7 @@ module tdr_tb;
   end
 
   task automatic check_axi_clock_running();
-    if (cycle > 40 && cycle - both_changed_at > 8 && $realtime - axi_edge_time > 2.6 * period_ns)
+    if (cycle > clock_check_from && cycle - both_changed_at > 8 && $realtime - axi_edge_time > 2.6 * period_ns)
       fail("clk_axi_out", $sformatf("no rising edge for %0.1f core cycles", ($realtime - axi_edge_time) / period_ns));
   endtask
 
@@ -2343,10 +2345,11 @@ module tdr_tb;
     drain_all();
   endtask
 
-  // Each PC's words alternate between two arrays by one bit of their seq, so the word 16 older
-  // with the same seq has always left on the same array while the other array carried the words
-  // between. Bank group g steers to array g, and the bank group of beat 0 picks the array from the
-  // seq of the word. Each pass takes one array with one seq bit, 32 words per PC, and must drain.
+  // Each PC's words leave on arrays picked by their seq, so that a write port clearing its words
+  // in flight must tell each seq from those one bit away. Bank group g steers to array g, and
+  // beat 0 takes bank group (base + ones in its seq) modulo 4, which puts any two seqs that differ
+  // in one bit on different arrays. Each of the four passes, 32 words per PC, moves every base by
+  // one, so every PC sends every seq to every array, and each pass must drain.
   task automatic test_seq_split();
     power_up();
     for (int k = 0; k < TILES; k++) begin
@@ -2356,17 +2359,16 @@ module tdr_tb;
     end
     ports_ready();
 
-    for (int a = 0; a < TILE_ARRAYS; a++) begin
+    for (int pass = 0; pass < TILE_ARRAYS; pass++) begin
       for (int p = 0; p < PCS; p++) begin
-        wr_split_array[p] = a;
-        wr_split_bit[p] = (a + 1) % 4;
-        send_words(p, 32);
+        wr_seq_base[p] = (pass + p) % TILE_ARRAYS;
+        send_words(p, 2 * SEQ_MODULO);
       end
-      wait_idle(2000, $sformatf("seq bit %0d on array %0d", (a + 1) % 4, a));
+      wait_idle(2000, $sformatf("seq pass %0d", pass));
     end
 
     for (int p = 0; p < PCS; p++)
-      wr_split_bit[p] = -1;
+      wr_seq_base[p] = -1;
     drain_all();
   endtask
 
@@ -2384,7 +2386,7 @@ module tdr_tb;
   // Core reset alone, for the design review cases of the AXI clock in reset, the ring after reset
   // and a reset inside a word. In mid-traffic and during a ring access, at its minimum length,
   // SLVERR while the core side is in reset, no handshake during it, and an access and PHY
-  // traffic from the first cycle after it ends.
+  // traffic from the first cycle after it ends. Then both resets in test mode, where neither acts.
   task automatic test_reset_core();
     bit [31:0] data;
     bit [1:0] resp;
@@ -2465,6 +2467,63 @@ module tdr_tb;
         end
       read_expect("tile 7 STATUS after reset", tile_addr(7, R_STATUS), 0, OKAY, 32'hFF0);
     end
+    wait_cycles(200);
+    drain_all();
+    resets_in_test_mode();
+  endtask
+
+  // State set in func mode must survive both resets asserted in test mode, with scan_en low and
+  // scan_clk running. The tiles are idle and enabled, so every PHY write port, every TSV up port
+  // and the AXI slave must stay ready throughout. Both clocks are stopped while test_mode changes.
+  task automatic resets_in_test_mode();
+    tile_disable(3);
+    set_steering(3, 32'h1B1B_E4E4, 32'hE4E4_1B1B);
+    tile_enable(3);
+    stop_sweep();
+    wait_cycles(10);
+
+    // into test mode
+    @(negedge clk);
+    clk_stopped = 1;
+    clock_check_from = cycle + 8;
+    #(2 * period_ns);
+    test_mode = 1;
+    model.test_mode = 1;
+
+    // both resets for twice the core minimum, counted in scan_clk cycles
+    for (int i = 0; i < 3 * CORE_RESET_CYCLES; i++) begin
+      if (i == 4) begin
+        rst_n = 0;
+        axi_aresetn = 0;
+        model.core_reset();
+      end
+      if (i == 4 + 2 * CORE_RESET_CYCLES) begin
+        rst_n = 1;
+        axi_aresetn = 1;
+      end
+      #(SCAN_PERIOD_NS / 2) scan_clk = 1;
+      #(SCAN_PERIOD_NS / 4);
+      if (phy_wr_ready !== '1 || tsv_up_ready !== '1)
+        fail("test mode", $sformatf("scan_clk cycle %0d: phy_wr_ready %h, tsv_up_ready %h, expected all ones",
+             i, phy_wr_ready, tsv_up_ready));
+      if (axi_awready !== 1'b1 || axi_wready !== 1'b1 || axi_arready !== 1'b1)
+        fail("test mode", $sformatf("scan_clk cycle %0d: awready %b wready %b arready %b, expected 1", i,
+             axi_awready, axi_wready, axi_arready));
+      #(SCAN_PERIOD_NS / 4) scan_clk = 0;
+    end
+
+    // back to func, where nothing may have been reset
+    #(2 * period_ns);
+    test_mode = 0;
+    model.test_mode = 0;
+    tbus_checked_from = cycle + TBUS_STAGES + 2;
+    clk_stopped = 0;
+    tick();
+    read_expect("TOP_STATUS after test mode", A_TOP_STATUS, 1, OKAY, 32'h1);
+    read_expect("SWEEP_CTRL after test mode", A_SWEEP_CTRL, 0, OKAY, 32'h1);
+    read_expect("tile 3 STEER0 after test mode", tile_addr(3, R_STEER0), model.tile[3].steer.read(0), OKAY);
+    read_expect("tile 3 STEER1 after test mode", tile_addr(3, R_STEER1), model.tile[3].steer.read(1), OKAY);
+    traffic_random(80, 80);
     wait_cycles(200);
     drain_all();
   endtask
@@ -2596,6 +2655,8 @@ module tdr_tb;
     exact_latency = 0;
     check_fairness = 1;
     garbage_when_idle = 0;
+    clk_stopped = 0;
+    clock_check_from = 40;
     scan_clk = 0;
     test_mode = 0;
     scan_en = 0;
@@ -2650,8 +2711,7 @@ module tdr_tb;
       wr_words_left[p] = 0;
       wr_pause_beat[p] = -1;
       wr_bg[p] = -1;
-      wr_split_bit[p] = -1;
-      wr_split_array[p] = 0;
+      wr_seq_base[p] = -1;
       rd_ready_pct[p] = 100;
       rd_budget[p] = -1;
       rd_toggle[p] = 0;
