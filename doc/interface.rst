@@ -496,6 +496,17 @@ when either reset ends, and the AXI slave leaves reset only afterwards.
 The AXI master shares ``axi_aresetn`` and must be held in reset while
 ``clk_axi_out`` runs at the full rate.
 
+While ``test_mode`` is high, every register of the router runs on
+``scan_clk``, ``clk_axi_out`` follows ``scan_clk`` without division, and
+neither ``rst_n`` nor ``axi_aresetn`` has any effect. The top holds the
+output of each reset synchronizer released, so that the scan chains alone
+set the reset pipeline and the logic behind it. With ``scan_en`` low the
+router therefore keeps its state and its ready outputs while either reset is
+asserted. A reset that is in progress when ``test_mode`` rises ends as if
+its pin had risen then. ``test_mode`` may change only while ``clk`` and
+``scan_clk`` are both stopped, and once it is low again both resets act as
+described above.
+
 AXI4-Lite registers
 -------------------
 
