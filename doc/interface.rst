@@ -10,7 +10,9 @@ testbench needs. The pipeline, floorplan and budgets are in the plan.
 Every port is synchronous to ``clk`` unless the tables say otherwise. Every
 transfer uses valid and ready: a beat moves in each cycle where both are high
 at the rising edge. A sender keeps valid high and its payload stable until
-the beat is taken. Bit ranges below are for one tile. At the top every PHY,
+the beat is taken. While valid is low the payload has no meaning and may
+take any value, on the router's outputs as on its inputs, and the receiver
+ignores it. Bit ranges below are for one tile. At the top every PHY,
 TSV and test-bus port is the concatenation of the eight tiles' ports, tile 0
 lowest (for example ``phy_wr_data[4095:0]`` with tile ``k`` at
 ``[512k+511:512k]``, and ``tbus_in[575:0]`` with the west column in the low
