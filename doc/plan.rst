@@ -605,8 +605,8 @@ run             traffic and checks
 ``drain``       enable cleared inside a word at PHY and TSV ports, owed up words, configuration writes refused until drained
 ``flush``       a stopped far side, flush with partly sent and received words, the flush count, zero-filled read beats, restart at ``seq`` 0, then repair
 ``order``       one array held back while another returns the same PC's next word, ``tsv_dn_seq`` across arrays
-``seq_split``   identity steering, with each PC's words sent to two arrays by one bit of ``tsv_dn_seq`` (every array once), so that the word 16 older with the same ``seq`` must have left the tile before a word can start
-``reset_core``  ``rst_n`` alone in mid-traffic and inside a word, at its minimum length, with no handshake during reset and an access in the first cycle after it ends
+``seq_split``   identity steering, with each word's array picked by the number of ones in its ``tsv_dn_seq`` in four passes, so that every PC sends every ``seq`` to every array while the ``seq`` values one bit away leave on other arrays, and a word can start only once the word 16 older with the same ``seq`` has left the tile
+``reset_core``  ``rst_n`` alone in mid-traffic and inside a word, at its minimum length, with no handshake during reset and an access in the first cycle after it ends, then both resets asserted in test mode on ``scan_clk``, through which every ready output stays high and the registers written before keep their values
 ``reset_axi``   ``axi_aresetn`` alone in mid-traffic with a ring access in flight, at its minimum length, and an access in the first cycle after it ends
 ``reset_both``  both resets from a random start state at their minimum lengths, released in each ``clk`` cycle of a ``clk_axi`` period
 ==============  ==================
