@@ -690,3 +690,36 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - 0
      - 14,350
      - ``release.rst``
+   * - mutants-1
+     - top
+     - f578afa
+     - testbench, coverage and mutant check as in continuous integration (27 of 30, 20 of 20 in control logic)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutants.rst``
+   * - mutants-2
+     - top
+     - 804d177
+     - the same check after the bench changes (29 of 30, 20 of 20 in control logic)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutants.rst``
+   * - mutants-2
+     - tile
+     - 804d177
+     - the same check at the tile (27 of 30, 18 of 20 in control logic)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutants.rst``

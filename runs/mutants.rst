@@ -24,6 +24,10 @@ touched only some tiles.
      - passed (not rerun)
      - 27 of 30, 17 of 20
      - window cases on seq 15 and array 2
+   * - 804d177 (mutants-2)
+     - 29 of 30, 20 of 20
+     - 27 of 30, 18 of 20
+     - ``seq_split`` over every array and seq bit, both resets in test mode in ``reset_core``
 
 The bars are 85% of the 30 drawn over all modules and 70% of the 20 in control logic. The
 remaining tile survivors are not visible at the top, where the tile is tested: the test-bus stage
@@ -56,3 +60,96 @@ inverts it at one. If that s has bit 2 clear, its
 words go to array 2 in this run and the array-1 pass never holds its flag. A pass with the
 polarity reversed (seqs with the bit clear to array 1) should catch it; it was not written or run.
 The pairs of array and seq bit outside the four passes are not covered either.
+
+Every array and seq bit, and test mode
+--------------------------------------
+
+Run mutants-1 repeated the top's check on commit f578afa (``signoff run signoff/tdr_top.toml
+--only lock,design,bench,coverage,mutants -j 3``, as continuous integration runs it) and gave the
+release-1 result with the same three survivors. It ran in an exported copy of the commit, where the
+lock check found nothing to compare. Its mutated netlist shows which comparison survivor
+18 changes: the one with seq 3, whose bit 2 is clear. In the first ``seq_split`` the words with seq 3
+went to array 2 in the array-1 pass, as the paragraph above feared, so the flag that the mutant
+leaves set was never needed.
+
+``seq_split`` now picks each word's array by the number of ones in its seq. Beat 0 of a word with
+seq s takes the bank group (base + ones in s) modulo 4, and the base is the pass number plus the PC
+number. Two seqs that differ in one bit differ by one in their count of ones, so they always leave
+on neighbouring arrays, and over the four passes of 32 words a PC every PC sends every seq to every
+array. For any array a, seq bit b and seq s, one pass therefore sends s to array a and the seq with
+bit b of s inverted to another array, and the word 16 younger than s must wait for the flag of s
+alone. This covers all 16 pairs of array and seq bit, each with the bit set and with it clear. The
+run also got shorter, because all four arrays carry words in each pass.
+
+For survivor 14 we read the reset pipeline at the top. While ``test_mode`` is high, the output of
+every reset synchronizer is forced released, ``scan_clk`` clocks everything and ``clk_axi`` is
+``scan_clk`` undivided, so neither reset pin acts. This is the usual arrangement for scan, where
+the chains set the reset pipeline, and Interface of the TSV data router, section Resets, now
+specifies it. The reference model's core reset does nothing in test mode. Run ``reset_core`` ends
+with a case that stops ``clk``, raises ``test_mode``, asserts both resets for 32 cycles of a 10 ns
+``scan_clk`` with ``scan_en`` low and checks every ready output on each of them. It then returns to
+``func`` and reads back tile 3's steering, ``SWEEP_CTRL`` and ``TOP_STATUS`` before more random
+traffic. design.json now gives ``scan_clk`` its 10 ns. A first check at commit 9398537 still had
+``null`` there and failed the bench on ``fail clock/scan_clk: period_ns is null; the runs applied
+10.0 ns``, while its mutant part already gave the figures below.
+
+Survivor 19 changes only the data of R5 while ``phy_rd_valid`` is low. ``load_held`` loads only
+the main entry's data. With ``in_valid`` high the mutant changes nothing, and with it low the
+result differs only while the main and skid entries are both empty and no fill is due. The main
+entry then takes a beat that is not valid and stays empty, and the edge that next sets it loads the
+right beat. The interface did not say what a payload is while valid is low. It now says that the
+payload has no meaning then, on outputs as on inputs (Interface of the TSV data router, opening
+section), so survivor 19 stays listed for that reason. The RTL holds R5's last beat while valid is
+low, but nothing specifies that, and no test asks for it.
+
+Each change was first tried on the check's own mutated netlist, built with the new bench and run
+with the check's mutant selected and with none:
+
+.. code-block:: text
+
+   +test=seq_split +signoff_mutant=18   BENCH FAIL seq_split cycle 1938 tsv_dn array 13: round robin:
+                                        local PC 2 served after PC 6 while PC 1 had waited since cycle 1921
+   +test=reset_core +signoff_mutant=14  BENCH FAIL reset_core test mode: scan_clk cycle 9: phy_wr_ready
+                                        0000000000000000, tsv_up_ready 00000000, expected all ones
+   either run, no mutant                BENCH PASS
+
+A second build of the RTL bench, in which one port inverts one bit of one array's retired seq at
+its comparison with one seq, chosen when the run starts, failed ``seq_split`` for all 256 choices
+(4 arrays, 4 bits, 16 seqs) at tile 3's write port 1, and again at tile 6's write port 6. Neither
+build is part of the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - top, all / control
+     - top survivors
+     - ``seq_split``, ``reset_core`` cycles
+   * - mutants-1
+     - f578afa
+     - 27 of 30, 20 of 20
+     - 14, 18, 19
+     - 4,154, 1,154
+   * - mutants-2
+     - 804d177
+     - 29 of 30, 20 of 20
+     - 19
+     - 2,290, 1,674
+
+In mutants-2 the check names survivor 14 caught by ``reset_core`` and survivor 18 by
+``seq_split``. Coverage is unchanged at 797 of 799 lines and 391 of 395 branches, and the twelve
+runs together take about as long as before (31.8 s against 32.9 s of simulation, 76,962 against
+78,306 cycles). Not checked: the netlist runs of the new case (gatesim, which only ``make signoff``
+runs), test mode with ``scan_en`` high, and a reset that is already asserted when ``test_mode``
+rises (the interface says that it then ends).
+
+The tile's check at 804d177 (mutants-2, same command on ``signoff/tdr_tile.toml``) caught 27 of 30
+and 18 of 20 in control logic, one more than the row before. The extra one, ``u_ctrl.flush`` stuck
+at 1 in an up array's ``inside_offered``, failed run ``drain``, which this change did not touch.
+In the tile's mutant build with no mutant, ``drain`` now takes 1,846 cycles against 1,824 in the
+bench runs, so its random stimulus there shifted with the edit. The catch is chance, and no test is
+aimed at it. The tile's check was not run
+at f578afa. Its survivors are the three explained above and, in control logic, W1's ``~discard``
+stuck at 1 in ``w1_in_open`` and ``main_valid`` stuck at 0 in W1's ``main_held_offer``, which were
+not examined here.
