@@ -65,6 +65,11 @@ func    0              0            ``clk`` at 1.125 GHz, ``clk_axi_out`` at 562
 shift   1              1            ``scan_clk`` at 100 MHz through every scanned register
 ======  =============  ===========  =====================================================
 
+``test_mode`` may change only while ``clk`` and ``scan_clk`` are both
+stopped. While it is high, neither ``rst_n`` nor ``axi_aresetn`` acts, so the
+test program sets the router's state through the scan chains (Interface of
+the TSV data router, section Resets).
+
 ``clk_axi_out`` is made inside the router from ``clk`` by a clock gate and
 must clock the AXI4-Lite master. A master that divides ``clk`` on its own can
 end up a core cycle off. The clock is high for half a ``clk`` cycle in every
