@@ -1384,6 +1384,7 @@ module tdr_tb;
   task automatic test_workload();
     longint dn_start;
     longint rd_start;
+    realtime window_start;
     power_up();
     for (int p = 0; p < PCS; p++)
       send_words(p, -1);
@@ -1394,9 +1395,14 @@ module tdr_tb;
     wait_cycles(200);
     dn_start = dn_beats;
     rd_start = rd_beats;
+    window_start = $realtime;
     wait_cycles(1000);
     $display("FIGURE write_gbps %0.1f", real'(dn_beats - dn_start) / 1000.0 * 8.0 * 1.125);
     $display("FIGURE read_gbps %0.1f", real'(rd_beats - rd_start) / 1000.0 * 8.0 * 1.125);
+
+    // Steady-state window, which power and drop at both levels take their activity from
+    $display("FIGURE workload_from_ns %0.3f", window_start);
+    $display("FIGURE workload_to_ns %0.3f", $realtime);
     drain_all();
   endtask
 
