@@ -6,6 +6,13 @@ synth = "build/tile/synth/tdr_tile.v"
 def = "build/tile/eco/tdr_tile.def"
 gds = "build/tile/eco/tdr_tile.gds"
 
+# Power and drop take their activity from the 1,000 cycles over which the workload run measures
+# its throughput, so that the power-up and the drain do not dilute the peak workload
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tdr_tile_func.sdc"]

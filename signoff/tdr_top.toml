@@ -7,6 +7,13 @@ synth = "build/top/synth/tdr_top.v"
 def = "build/top/final/tdr_top.def"
 gds = "build/top/final/tdr_top.gds"
 
+# Power and drop take their activity from the 1,000 cycles over which the workload run measures
+# its throughput, so that the power-up and the drain do not dilute the peak workload
+[power]
+workload = "test=workload"
+from_ns = "workload_from_ns"
+to_ns = "workload_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tdr_top_func.sdc"]
