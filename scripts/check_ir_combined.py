@@ -49,9 +49,11 @@ def main():
     args = parser.parse_args()
 
     limit_mv = 10 * args.limit * args.supply
-    worst = 0.0
+    worst = (0.0, "", "")
     failed = False
-    print(f"{'rail':<5} {'tile':<8} {'top mV':>8} {'tile mV':>8} {'sum mV':>8} {'x scale':>8} {'% supply':>9}")
+    print(f"static drop at {args.scale:g} times the workload's power, limit {args.limit:g}% of "
+          f"{args.supply:g} V ({limit_mv:.2f} mV)")
+    print(f"{'rail':<5} {'tile':<8} {'top mV':>8} {'tile mV':>8} {'sum mV':>8} {'% supply':>9}")
     for entry in args.rail:
         net, _, rail = entry.partition("=")
         if rail not in ("power", "ground"):
@@ -65,25 +67,26 @@ def main():
             return 1
 
         # The tile's worst row stands for every copy, as the tile grid is one design
-        tile_mv = 1e3 * max(tile.values())
+        tile_mv = 1e3 * args.scale * max(tile.values())
         tile_at = max(tile, key=tile.get)
         missing = [name for name in args.tiles if name not in top]
         if missing:
             print(f"FAIL {net}: no row of the top's voltage file for {', '.join(missing)}")
             return 1
         for name in args.tiles:
-            top_mv = 1e3 * top[name]
-            scaled = args.scale * (top_mv + tile_mv)
-            percent = scaled / (10 * args.supply)
-            worst = max(worst, percent)
-            over = scaled > limit_mv
+            top_mv = 1e3 * args.scale * top[name]
+            total = top_mv + tile_mv
+            percent = total / (10 * args.supply)
+            if percent > worst[0]:
+                worst = (percent, net, name)
+            over = total > limit_mv
             failed |= over
-            print(f"{net:<5} {name:<8} {top_mv:>8.2f} {tile_mv:>8.2f} {top_mv + tile_mv:>8.2f} {scaled:>8.2f} "
-                  f"{percent:>8.2f}%{' over' if over else ''}")
-        print(f"{net:<5} tile's worst row at {tile_at}")
+            print(f"{net:<5} {name:<8} {top_mv:>8.2f} {tile_mv:>8.2f} {total:>8.2f} {percent:>8.2f}%"
+                  f"{' over' if over else ''}")
+        print(f"{net:<5} tile's worst row at {tile_at}, {1e3 * max(tile.values()):.2f} mV at the workload's power")
 
-    print(f"{'FAIL' if failed else 'PASS'} combined static drop: worst {worst:.2f}% of {args.supply:g} V "
-          f"at {args.scale:g} times the workload's power, limit {args.limit:g}%")
+    print(f"{'FAIL' if failed else 'PASS'} combined static drop: worst {worst[0]:.2f}% of {args.supply:g} V "
+          f"({worst[1]} at {worst[2]}) at {args.scale:g} times the workload's power, limit {args.limit:g}%")
     return 1 if failed else 0
 
 
