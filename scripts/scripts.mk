@@ -51,6 +51,21 @@ check-ir-combined:
 	  --top-ir $(IR_TOP) --tile-ir $(IR_TILE) --rail VDD=power --rail VSS=ground --tiles $(TILES) \
 	  --supply $(IR_SUPPLY_V) --scale $(IR_POWER_SCALE) --limit $(IR_LIMIT_PCT))
 
+# Hand-off record of the static drop (runs/ir_handoff.rst): the combined drop above, then each level's
+# workload, power and drop, the bump plan and a map of the top's drop, all read from the two sign-off
+# runs. It is a report, not a check of its own, and runs outside check-scripts.
+IR_HANDOFF_BUILD := $(SCRIPTS_BUILD)/ir_handoff
+IR_MAP_TOP_MV := 12
+.PHONY: ir-handoff
+ir-handoff: check-ir-combined
+	@$(call logged,$(IR_HANDOFF_BUILD)/runs.log,python3 scripts/ir_handoff.py \
+	  --run tdr_tile=$(TILE_RUN) --run tdr_top=$(TOP_RUN) --sources flow/top/power_sources.toml \
+	  --def $(TOP_RUN)/layout/final.def --pitch $(TOP_BUMP_PITCH_UM) --pad $(TOP_BUMP_PAD_UM))
+	@$(call logged,$(IR_HANDOFF_BUILD)/map.log,python3 scripts/ir_map.py --top-ir $(IR_TOP) \
+	  --def $(TOP_RUN)/layout/final.def --block tdr_tile=$(TILE_RUN)/layout/final.def \
+	  --sources flow/top/power_sources.toml --rail VDD=power --rail VSS=ground --supply $(IR_SUPPLY_V) \
+	  --top-mv $(IR_MAP_TOP_MV) --out $(IR_HANDOFF_BUILD)/top_drop.png)
+
 # Clock arrival at the tiles' registers, from the top's arrival at each clock pin and the tile's own tree.
 # The specification sets no limit across levels, so the spread of mean arrivals is held to 5% of the
 # period, the window that sign-off gives registers on port paths within one level of this kit.
