@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import sys
 from pathlib import Path
 
@@ -37,6 +38,18 @@ def read_drops(path, rail, supply):
     return drops
 
 
+def power_mw(path, figure):
+    """A figure of the power check in a sign-off run's report, which must have passed."""
+    try:
+        check = json.loads(Path(path).read_text())["checks"]["power"]
+        value = float(check["figures"][figure]["value"])
+    except (OSError, json.JSONDecodeError, KeyError, TypeError, ValueError) as problem:
+        raise Unreadable(f"{path}: no {figure} of a power check ({problem!r})") from None
+    if check.get("status") != "pass":
+        raise Unreadable(f"{path}: the power check did not pass ({check.get('status')})")
+    return value
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top-ir", required=True, help="folder of the top's NET.voltage.csv files")
@@ -46,7 +59,31 @@ def main():
     parser.add_argument("--supply", type=float, required=True, help="supply of the analysis, in volts")
     parser.add_argument("--scale", type=float, required=True, help="power factor over the workload's")
     parser.add_argument("--limit", type=float, required=True, help="largest combined drop, percent of supply")
+    parser.add_argument("--top-report", help="the top's report.json, whose tiles must draw the tile run's power")
+    parser.add_argument("--tile-report", help="the tile's report.json")
     args = parser.parse_args()
+
+    # The top's drop at a tile only means something if its analysis drew the tile's own power there. A
+    # top run that could not take it from the tile's run counts each tile with its Liberty alone.
+    if bool(args.top_report) != bool(args.tile_report):
+        print("FAIL give both --top-report and --tile-report, or neither")
+        return 1
+    if args.top_report:
+        try:
+            tile_power = power_mw(args.tile_report, "power_mw")
+            top_power = power_mw(args.top_report, "power_mw")
+            block_power = power_mw(args.top_report, "macro_power_mw")
+        except Unreadable as problem:
+            print(f"FAIL {problem}")
+            return 1
+        expected = len(args.tiles) * tile_power
+        print(f"power: tile {tile_power:.2f} mW, top {top_power:.1f} mW with its {len(args.tiles)} tiles at "
+              f"{block_power / len(args.tiles):.2f} mW each; at {args.scale:g} times, {args.scale * tile_power:.2f} "
+              f"and {args.scale * top_power:.1f} mW")
+        if abs(block_power - expected) > 1e-3 * expected:
+            print(f"FAIL the top's run drew {block_power:.2f} mW in its tiles, where the tile's run gives "
+                  f"{len(args.tiles)} x {tile_power:.2f} mW")
+            return 1
 
     limit_mv = 10 * args.limit * args.supply
     worst = (0.0, "", "")

@@ -44,12 +44,16 @@ check-slvt:
 IR_LIMIT_PCT := 3
 IR_POWER_SCALE := 1.25
 IR_SUPPLY_V := 0.7
+# The top's run must have drawn each tile's own power, which it takes only from a passing run of the tile.
 IR_TOP ?= $(TOP_RUN)/ir
 IR_TILE ?= $(TILE_RUN)/ir
+IR_TOP_REPORT ?= $(TOP_RUN)/report.json
+IR_TILE_REPORT ?= $(TILE_RUN)/report.json
 check-ir-combined:
 	@$(call logged,$(SCRIPTS_BUILD)/ir_combined.log,python3 scripts/check_ir_combined.py \
 	  --top-ir $(IR_TOP) --tile-ir $(IR_TILE) --rail VDD=power --rail VSS=ground --tiles $(TILES) \
-	  --supply $(IR_SUPPLY_V) --scale $(IR_POWER_SCALE) --limit $(IR_LIMIT_PCT))
+	  --supply $(IR_SUPPLY_V) --scale $(IR_POWER_SCALE) --limit $(IR_LIMIT_PCT) \
+	  --top-report $(IR_TOP_REPORT) --tile-report $(IR_TILE_REPORT))
 
 # Hand-off record of the static drop (runs/ir_handoff.rst): the combined drop above, then each level's
 # workload, power and drop, the bump plan and a map of the top's drop, all read from the two sign-off
