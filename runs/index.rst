@@ -723,3 +723,36 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - -
      - -
      - ``mutants.rst``
+   * - ir-1
+     - tile
+     - bb27cb1, power and ir on signoff-3's layout
+     - power and ir over the workload's throughput window (40.12 mW, 0.37% VDD)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``ir_handoff.rst``
+   * - ir-1
+     - top
+     - bb27cb1, power and ir on top-46's layout
+     - power and ir over the window, tiles drawn at 0 mW, dropped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``ir_handoff.rst``
+   * - ir-2
+     - top
+     - bb27cb1 with the tile's 40.12 mW given, on top-46's layout; ``make ir-handoff`` at 3ea9917
+     - power and ir over the window (406.9 mW, 1.50% VDD), combined drop 2.34% at 1.25 times
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``ir_handoff.rst``
