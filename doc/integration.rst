@@ -104,10 +104,11 @@ with VDD and VSS alternating, and each bump must land on a 16 um pad on M9 at
 the position that the router's grid assumes. M8 and M9 over the router carry
 its power grid and nothing else, so no chip signal may be routed there.
 
-The router draws about 190 mW at the peak workload (estimate, about 22.5 mW
-per tile and the rest in the spine). The static drop at each level, and the
-combined drop at 1.25 times the workload's power against the specification's
-3%, are in ``runs/``. If the chip rotates the block or moves the bump
+The power at the peak workload (406.9 mW, 40.1 mW per tile, on top-46's
+layout) and the static drop for every tile and rail, the top's and the
+tile's part and their sum at 1.25 times that power against the
+specification's 3%, are in the run record ``runs/ir_handoff.rst``, with the
+bump plan and a drop map. If the chip rotates the block or moves the bump
 array relative to it, the top's drop analysis must be rerun, because every
 tile sees the bumps at a different offset.
 
