@@ -1,7 +1,7 @@
 # TSV data router: top-level make file
 BUILD ?= build
 
-.PHONY: all ci model sim tile top signoff clean
+.PHONY: all ci model sim tile top signoff handoff check-handoff clean
 
 all: tile top
 
@@ -29,6 +29,11 @@ signoff:
 	signoff run signoff/tdr_top.toml -j 4 --record || echo tdr_top >> $(SIGNOFF_FAILED)
 	$(MAKE) -k check-scripts || echo check-scripts >> $(SIGNOFF_FAILED)
 	@if test -e $(SIGNOFF_FAILED); then echo "failed: $$(cat $(SIGNOFF_FAILED))"; exit 1; fi
+
+# Hand-off views of both levels from the final layouts as they stand, and their read-back. The file
+# is a make of its own, so that a missing layout stops it and none is rebuilt.
+handoff check-handoff:
+	$(MAKE) --no-print-directory -f flow/handoff/handoff.mk BUILD=$(BUILD) $@
 
 clean:
 	rm -rf $(BUILD)/*
