@@ -31,6 +31,46 @@ in ``runs/``. The tile's Liberty is what the top is timed with, so timing
 inside a tile is read from the tile's own run and from the flat timing across
 both levels.
 
+Hand-off folder
+---------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/``
+from the final layouts that ``make tile-eco`` and ``make top-final`` leave in
+the build folder, and then reads them back. It rebuilds no layout, and it
+stops where one is missing. ``LEVEL`` below is ``tdr_top`` or ``tdr_tile``.
+
+======================  ==================================================================
+file                    contents
+======================  ==================================================================
+``LEVEL.gds``           layout, the top's with the tiles' own layout merged in
+``LEVEL.lef``           abstract, obstructions on M1 to M9 (top) or M1 to M6 (tile)
+``LEVEL_CORNER.lib``    timing model in mode ``func`` at ``slow`` (SS), ``typical`` (TT) or ``fast`` (FF)
+``LEVEL.v``             routed netlist, without tap, decap and fill cells
+``LEVEL_pg.v``          routed netlist with VDD and VSS, taps and decaps, for LVS
+``LEVEL.spef``          parasitics, one file for all three corners
+``LEVEL_MODE.sdc``      constraints of mode ``func`` or ``shift``
+``README.txt``          notes on the views
+======================  ==================================================================
+
+The kit has one set of extraction rules, so one SPEF serves every corner. The
+top's supply pins in its LEF are its M9 straps, and its timing models read the
+tiles by their own. Each SDC is the project's, as sign-off reads it, written
+out by ``write_sdc`` with the register that the port budgets count from named
+in every port delay, so it loads in OpenSTA with these views and the kit's
+Liberty alone.
+
+``make check-handoff`` runs the read-back again, and ``make check-handoff
+HANDOFF_CHECK_VIEWS=DIR`` runs it on another folder. It reads both LEFs and
+every Liberty file in OpenROAD and holds each model's pins to its abstract's.
+It then links each level's netlist, reads its SDC and SPEF, and times it in
+``func`` at the slow corner and in ``shift`` at the fast corner. It fails on a
+missing or empty file, a warning while linking or reading the SDC or SPEF, an
+instance without a timing view and a loaded net without parasitics. Slack is
+printed and not judged. Note that in OpenSTA the kit's clock gate passes no
+edge while its test enable is held high, so in ``shift`` the registers behind
+the clock gates are not timed correctly with the kit's own Liberty (run
+handoff-1, ``runs/handoff.rst``).
+
 Placement and pins
 ------------------
 
