@@ -756,3 +756,14 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - -
      - -
      - ``ir_handoff.rst``
+   * - handoff-1
+     - both
+     - 0ca713e, ``make handoff`` on top-46's final layouts (release-1's)
+     - hand-off views and their read-back (PASS), every mode and corner timed from the views
+     - +0.20
+     - 0
+     - +1.5 in func, -678.1 in shift with the kit's clock gate model
+     - -
+     - -
+     - -
+     - ``handoff.rst``
