@@ -13,7 +13,8 @@ TILE_FINAL_DEF ?= $(BUILD)/tile/eco/tdr_tile.def
 TOP_FINAL_DEF ?= $(BUILD)/top/final/tdr_top.def
 TILE_FINAL_NETLIST ?= $(TILE_RUN)/layout/final.v
 TOP_FINAL_NETLIST ?= $(TOP_RUN)/layout/final.v
-TILE_VIEWS ?= $(BUILD)/tile/eco/views
+# The tile views that the top was built on; tile.mk's TILE_VIEWS names the views before its hold ECO
+CHECK_TILE_VIEWS ?= $(BUILD)/tile/eco/views
 
 # Kit views by corner
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -21,7 +22,7 @@ KIT_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/a
 # $(call kit_libs,CORNER)
 kit_libs = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE,$(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_211120.lib.gz) \
   $(KIT)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(KIT)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
-tile_view = $(TILE_VIEWS)/tdr_tile_$(if $(filter SS,$(1)),slow,fast).lib
+tile_view = $(CHECK_TILE_VIEWS)/tdr_tile_$(if $(filter SS,$(1)),slow,fast).lib
 
 .PHONY: check-scripts check-slvt check-ir-combined check-clock-levels check-flat-timing check-scan-shift \
   check-scan-shift-tile check-scan-shift-top
@@ -92,8 +93,8 @@ check-clock-levels:
 	    $(call layout_script,scripts/clock_arrivals.tcl,$(CLOCK_BUILD)/tile_$$corner.log,$(SCRIPTS_THREADS)) \
 	    || { tail -3 $(CLOCK_BUILD)/tile_$$corner.log; exit 1; }; \
 	  ARRIVAL_TOP=tdr_top ARRIVAL_CLOCK=clk ARRIVAL_MODE=func ARRIVAL_CORNER=$$corner \
-	  ARRIVAL_LEFS="$(KIT_LEFS) $(TILE_VIEWS)/tdr_tile.lef" \
-	  ARRIVAL_LIBS="$(call kit_libs,$${corner}) $(TILE_VIEWS)/tdr_tile_$$(test $$corner = SS && echo slow || echo fast).lib" \
+	  ARRIVAL_LEFS="$(KIT_LEFS) $(CHECK_TILE_VIEWS)/tdr_tile.lef" \
+	  ARRIVAL_LIBS="$(call kit_libs,$${corner}) $(CHECK_TILE_VIEWS)/tdr_tile_$$(test $$corner = SS && echo slow || echo fast).lib" \
 	  ARRIVAL_NETLIST=$(CLOCK_TOP_NETLIST) ARRIVAL_SPEF=$(subst CORNER,$${corner},$(CLOCK_TOP_SPEF)) \
 	  ARRIVAL_SDC=$(CLOCK_TOP_SDC) ARRIVAL_BLOCK_PINS="$(addsuffix /clk,$(TILES))" ARRIVAL_OUT=$(CLOCK_BUILD)/top_$$corner.tsv \
 	    $(call layout_script,scripts/clock_arrivals.tcl,$(CLOCK_BUILD)/top_$$corner.log,$(SCRIPTS_THREADS)) \
