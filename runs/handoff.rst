@@ -1,7 +1,7 @@
 Hand-off views of top-46 (run handoff-1)
 ========================================
 
-``make handoff`` ran at commit 0ca713e on copies of the final files of top-46, which release-1
+``make handoff`` ran at commit 20e50ae on copies of the final files of top-46, which release-1
 rebuilt byte for byte: the tile's ECO layout with its views, and the top's final DEF and GDS. The
 tile's OpenROAD extraction (``build/tile/eco/rcx/tdr_tile.spef``), which those copies lacked, was
 made first with the tile flow's own command line. The hand-off folders were empty, and every session ran on one or two
@@ -132,3 +132,6 @@ Open and unchecked
   netlists.
 - The top's grid reaches 23 nm below its south edge, where M5 straps end over the vias of the
   edge rail, and the top's abstract obstructs that strip too.
+
+Commits named here are those on main. The runs were made in a separate clone holding the same
+changes on top of commit 31f7971, before they were put onto main.

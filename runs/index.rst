@@ -703,7 +703,7 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - ``mutants.rst``
    * - mutants-2
      - top
-     - 804d177
+     - e02a7d1
      - the same check after the bench changes (29 of 30, 20 of 20 in control logic)
      - -
      - -
@@ -714,7 +714,7 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - ``mutants.rst``
    * - mutants-2
      - tile
-     - 804d177
+     - e02a7d1
      - the same check at the tile (27 of 30, 18 of 20 in control logic)
      - -
      - -
@@ -725,7 +725,7 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - ``mutants.rst``
    * - ir-1
      - tile
-     - bb27cb1, power and ir on signoff-3's layout
+     - 0ff5455, power and ir on signoff-3's layout
      - power and ir over the workload's throughput window (40.12 mW, 0.37% VDD)
      - -
      - -
@@ -736,7 +736,7 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - ``ir_handoff.rst``
    * - ir-1
      - top
-     - bb27cb1, power and ir on top-46's layout
+     - 0ff5455, power and ir on top-46's layout
      - power and ir over the window, tiles drawn at 0 mW, dropped
      - -
      - -
@@ -747,7 +747,7 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - ``ir_handoff.rst``
    * - ir-2
      - top
-     - bb27cb1 with the tile's 40.12 mW given, on top-46's layout; ``make ir-handoff`` at 3ea9917
+     - 0ff5455 with the tile's 40.12 mW given, on top-46's layout; ``make ir-handoff`` at c5533be
      - power and ir over the window (406.9 mW, 1.50% VDD), combined drop 2.34% at 1.25 times
      - -
      - -
@@ -758,7 +758,7 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - ``ir_handoff.rst``
    * - handoff-1
      - both
-     - 0ca713e, ``make handoff`` on top-46's final layouts (release-1's)
+     - 20e50ae, ``make handoff`` on top-46's final layouts (release-1's)
      - hand-off views and their read-back (PASS), every mode and corner timed from the views
      - +0.20
      - 0

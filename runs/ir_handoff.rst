@@ -33,7 +33,7 @@ at the end, so the power was the workload's diluted by about 50 cycles of lighte
 
 We made the window explicit. The bench now prints ``FIGURE workload_from_ns`` and
 ``FIGURE workload_to_ns`` around the 1,000 cycles over which it measures its throughput (commit
-3e5f191), and both configurations name those figures under ``[power]`` (commit bb27cb1). The power
+6f46026), and both configurations name those figures under ``[power]`` (commit 0ff5455). The power
 check then notes::
 
    note: activity is counted from 211.36 to 1100.36 ns of the run's 1111.92
@@ -42,7 +42,7 @@ What was run
 ------------
 
 The power and ir checks alone, on the same tile and top files as release-1, with the bench and
-configurations of commit bb27cb1, two threads each (runs ir-1 and ir-2)::
+configurations of commit 0ff5455, two threads each (runs ir-1 and ir-2)::
 
    signoff run signoff/tdr_tile.toml --only power,ir -j 2 --out build/signoff/tdr_tile
    signoff run signoff/tdr_top.toml --only power,ir -j 2 --out build/signoff/tdr_top
@@ -60,7 +60,7 @@ the 40.12 mW of the tile's windowed run::
 
 The tile's Liberty states no power, so each tile drew exactly that figure (321.0 mW for the eight).
 A whole ``make signoff`` needs no such copy, because the tile's passing run comes first. Since
-commit 3ea9917 the combined check fails unless the top's run drew the tile run's own power in every
+commit c5533be the combined check fails unless the top's run drew the tile run's own power in every
 tile. On the first top run it gives::
 
    FAIL the top's run drew 0.00 mW in its tiles, where the tile's run gives 8 x 40.12 mW
@@ -80,7 +80,7 @@ Results
 -------
 
 Output of ``make ir-handoff TOP_RUN=build/signoff/tdr_top_peak TILE_RUN=build/signoff/tdr_tile``
-at commit 3ea9917 (the ``power:`` line and the drop table come from ``check-ir-combined``, the rest
+at commit c5533be (the ``power:`` line and the drop table come from ``check-ir-combined``, the rest
 from ``scripts/ir_handoff.py`` and ``scripts/ir_map.py``):
 
 .. code-block:: text
@@ -222,3 +222,6 @@ Open
   the limit.
 - The gradient across a tile described above, and the 2 mV difference between the columns, are not
   analysed.
+
+Commits named here are those on main. The runs were made in a separate clone holding the same
+changes on top of commit 31f7971, before they were put onto main.

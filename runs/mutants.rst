@@ -24,7 +24,7 @@ touched only some tiles.
      - passed (not rerun)
      - 27 of 30, 17 of 20
      - window cases on seq 15 and array 2
-   * - 804d177 (mutants-2)
+   * - e02a7d1 (mutants-2)
      - 29 of 30, 20 of 20
      - 27 of 30, 18 of 20
      - ``seq_split`` over every array and seq bit, both resets in test mode in ``reset_core``
@@ -89,7 +89,7 @@ specifies it. The reference model's core reset does nothing in test mode. Run ``
 with a case that stops ``clk``, raises ``test_mode``, asserts both resets for 32 cycles of a 10 ns
 ``scan_clk`` with ``scan_en`` low and checks every ready output on each of them. It then returns to
 ``func`` and reads back tile 3's steering, ``SWEEP_CTRL`` and ``TOP_STATUS`` before more random
-traffic. design.json now gives ``scan_clk`` its 10 ns. A first check at commit 9398537 still had
+traffic. design.json now gives ``scan_clk`` its 10 ns. A first check at commit 4fdbd9e still had
 ``null`` there and failed the bench on ``fail clock/scan_clk: period_ns is null; the runs applied
 10.0 ns``, while its mutant part already gave the figures below.
 
@@ -132,7 +132,7 @@ build is part of the repository.
      - 14, 18, 19
      - 4,154, 1,154
    * - mutants-2
-     - 804d177
+     - e02a7d1
      - 29 of 30, 20 of 20
      - 19
      - 2,290, 1,674
@@ -144,7 +144,7 @@ runs together take about as long as before (31.8 s against 32.9 s of simulation,
 runs), test mode with ``scan_en`` high, and a reset that is already asserted when ``test_mode``
 rises (the interface says that it then ends).
 
-The tile's check at 804d177 (mutants-2, same command on ``signoff/tdr_tile.toml``) caught 27 of 30
+The tile's check at e02a7d1 (mutants-2, same command on ``signoff/tdr_tile.toml``) caught 27 of 30
 and 18 of 20 in control logic, one more than the row before. The extra one, ``u_ctrl.flush`` stuck
 at 1 in an up array's ``inside_offered``, failed run ``drain``, which this change did not touch.
 In the tile's mutant build with no mutant, ``drain`` now takes 1,846 cycles against 1,824 in the
@@ -153,3 +153,6 @@ aimed at it. The tile's check was not run
 at f578afa. Its survivors are the three explained above and, in control logic, W1's ``~discard``
 stuck at 1 in ``w1_in_open`` and ``main_valid`` stuck at 0 in W1's ``main_held_offer``, which were
 not examined here.
+
+Commits named here are those on main. The runs were made in a separate clone holding the same
+changes on top of commit f578afa, before they were put onto main.
