@@ -166,3 +166,22 @@ check-scan-shift-top: $(SCAN_CELLS)
 	  $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)
 	@$(call logged,$(SCAN_BUILD)/top/shift.log,cd $(SCAN_BUILD)/top && $(call scan_simulation,bench.f,$(SCAN_SEED),sim.log); \
 	  status=$$?; grep -iE '^(chain|pass)|error' sim.log | head -60; test $$status = 0)
+
+# Worst setup paths at SS and hold paths at FF in both modes, read as sign-off reads them: its
+# netlist, parasitics and run-time libraries with the tile's views. A report, not a check.
+WORST_BUILD := $(SCRIPTS_BUILD)/worst_paths
+WORST_COUNT ?= 20
+WORST_RUNS := func:SS:max func:FF:min shift:SS:max shift:FF:min
+.PHONY: report-worst-paths
+report-worst-paths:
+	@mkdir -p $(WORST_BUILD)
+	@for run in $(WORST_RUNS); do \
+	  mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; delay=$${rest#*:}; \
+	  WORST_LIBS="$(call flat_libs,$${corner}) $(CHECK_TILE_VIEWS)/tdr_tile_$$(test $$corner = SS && echo slow || echo fast).lib" \
+	  WORST_ODB=$(TOP_RUN)/layout/final.odb WORST_SPEF=$(TOP_RUN)/parasitics/$$corner.spef \
+	  WORST_SDC=constraints/tdr_top_$$mode.sdc WORST_COUNT=$(WORST_COUNT) WORST_DELAYS=$$delay \
+	  WORST_REPORT=$(WORST_BUILD)/$${mode}_$$corner.txt \
+	    openroad -no_init -no_splash -threads $(SCRIPTS_THREADS) -exit scripts/worst_paths.tcl \
+	    > $(WORST_BUILD)/$${mode}_$$corner.log 2>&1 || { tail -3 $(WORST_BUILD)/$${mode}_$$corner.log; exit 1; }; \
+	  cat $(WORST_BUILD)/$${mode}_$$corner.txt; \
+	done
