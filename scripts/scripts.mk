@@ -104,6 +104,28 @@ check-clock-levels:
 	  --tiles $(addsuffix /clk,$(TILES)) \
 	  $(foreach corner,$(CLOCK_CORNERS),--corner $(corner) $(CLOCK_BUILD)/top_$(corner).tsv $(CLOCK_BUILD)/tile_$(corner).tsv))
 
+# Insertion delay from the clk port to the tiles' registers, the top's own and clk_axi_out, at each
+# corner, for the integration notes. It reads the top's run as sign-off does, but without the derates,
+# because each tile's own insertion comes from its Liberty's clock tree tables, which leave them out.
+# A report, not a check.
+INSERTION_BUILD := $(SCRIPTS_BUILD)/insertion_delay
+INSERTION_CORNERS := SS TT FF
+.PHONY: report-insertion-delay
+report-insertion-delay:
+	@mkdir -p $(INSERTION_BUILD)
+	@for corner in $(INSERTION_CORNERS); do \
+	  rm -f $(INSERTION_BUILD)/$$corner.txt; \
+	  tile_lib=$(CHECK_TILE_VIEWS)/tdr_tile_$$(case $$corner in SS) echo slow;; TT) echo typical;; *) echo fast;; esac).lib; \
+	  INSERTION_CORNER=$$corner INSERTION_CLOCK=clk INSERTION_OUTPUT=clk_axi_out \
+	  INSERTION_BLOCKS="$(TILES)" INSERTION_BLOCK_PIN=clk INSERTION_BLOCK_LIB=$$tile_lib \
+	  INSERTION_LIBS="$(call flat_libs,$${corner}) $$tile_lib" INSERTION_ODB=$(TOP_RUN)/layout/final.odb \
+	  INSERTION_SPEF=$(TOP_RUN)/parasitics/$$corner.spef INSERTION_SDC=constraints/tdr_top_func.sdc \
+	  INSERTION_REPORT=$(INSERTION_BUILD)/$$corner.txt \
+	    openroad -no_init -no_splash -threads $(SCRIPTS_THREADS) -exit scripts/insertion_delay.tcl \
+	    > $(INSERTION_BUILD)/$$corner.log 2>&1 || { grep -h '^FAIL' $(INSERTION_BUILD)/$$corner.log || tail -3 $(INSERTION_BUILD)/$$corner.log; exit 1; }; \
+	  grep -h "^$$corner " $(INSERTION_BUILD)/$$corner.log; \
+	done
+
 # Flat timing with every tile's netlist and parasitics under its instance: setup and hold at the slow
 # corner, hold at the fast one, in both modes. Hops are register to register between tiles: the test bus
 # up each column and the ring in func, the scan chains up each column in shift.
