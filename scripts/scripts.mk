@@ -104,6 +104,13 @@ check-clock-levels:
 	  --tiles $(addsuffix /clk,$(TILES)) \
 	  $(foreach corner,$(CLOCK_CORNERS),--corner $(corner) $(CLOCK_BUILD)/top_$(corner).tsv $(CLOCK_BUILD)/tile_$(corner).tsv))
 
+# Die, core, tile places and pins of both levels from their final DEFs, for the integration notes
+PINS_BUILD := $(SCRIPTS_BUILD)/pins
+.PHONY: report-pins
+report-pins:
+	@$(call logged,$(PINS_BUILD)/tdr_top.txt,python3 scripts/pin_summary.py --block tdr_tile $(TOP_FINAL_DEF))
+	@$(call logged,$(PINS_BUILD)/tdr_tile.txt,python3 scripts/pin_summary.py $(TILE_FINAL_DEF))
+
 # Insertion delay from the clk port to the tiles' registers, the top's own and clk_axi_out, at each
 # corner, for the integration notes. It reads the top's run as sign-off does, but without the derates,
 # because each tile's own insertion comes from its Liberty's clock tree tables, which leave them out.
