@@ -2,12 +2,13 @@ Integration of the TSV data router
 ==================================
 
 The router is handed to chip integration as one hard block, ``tdr_top``,
-about 280 × 590 um (estimate), which contains eight instances of the hard
-tile ``tdr_tile`` and the spine logic between them. It is fed only by the
-bump array above it and uses M1 to M9. The ports and registers are given in
+341.958 × 788.610 um, which contains eight instances of the hard tile
+``tdr_tile`` and the spine logic between them. It is fed only by the bump
+array above it and uses M1 to M9. The ports and registers are given in
 Interface of the TSV data router, and the design and its budgets in TSV data
 router specification. These notes cover what the chip must provide and keep
-for the router to work as specified.
+for the router to work as specified. Each figure names the run that made it,
+as listed in the run table in ``runs/``.
 
 Views
 -----
@@ -74,26 +75,76 @@ handoff-1, ``runs/handoff.rst``).
 Placement and pins
 ------------------
 
-The ports leave the block on the edges below. The block is designed
-unrotated, and its power grid assumes the bump array at a fixed offset from
-the die's corner (see Power landing).
+The block is designed unrotated, and its power grid assumes the bump array at
+a fixed offset from the die's corner (see Power landing). Coordinates are in
+um from the south-west corner of each level's die, its origin in the DEF and
+LEF. The figures in this section are read from the final DEF of run top-47
+(top) and of run signoff-3 (tile) by ``make report-pins``.
 
-=======================================================  ==============================  ============
-ports                                                    die edge                        layers
-=======================================================  ==============================  ============
-PHY ports of tiles 0 to 3                                west, beside their tiles        M4, M6
-TSV ports of tiles 4 to 7                                east, beside their tiles        M4, M6
-TSV ports of tiles 0 and 1, PHY ports of tiles 4 and 5   south, along the spine          M3, M5, M7
-TSV ports of tiles 2 and 3, PHY ports of tiles 6 and 7   north, along the spine          M3, M5, M7
-``tbus_in``                                              south, under tiles 0 and 4      M5
-``tbus_out``                                             north, over tiles 3 and 7       M5
-AXI4-Lite, clocks, resets, scan and ``test_mode``        south, along the spine          M3, M5, M7
-=======================================================  ==============================  ============
+==============  ===================  ==============================================
+level           die (um)             core (rows)
+==============  ===================  ==============================================
+``tdr_top``     341.958 × 788.610    (0, 0) to (341.928, 788.400), 269,576 um2
+``tdr_tile``    111.942 × 179.010    (1.080, 1.080) to (110.862, 177.930), 19,415 um2
+==============  ===================  ==============================================
+
+The tiles are placed in R0 with their origins at x = 9.024 (tiles 0 to 3)
+and x = 220.992 (tiles 4 to 7), and at y = 19.968, 209.856, 399.744 and
+589.632 from south to north. That leaves 10.878 um between the tiles of a
+column and a spine of 100.026 um between the columns.
+
+The ports leave the block on the edges below. The span runs along the edge
+(y on the west and east edges, x on the south and north edges), and the pitch
+is the closest spacing of two pins on one layer. On the west edge most pins
+are 0.240 um (M4) or 0.256 um (M6) apart.
+
+======================================  =====  ==========  =====  =========================  ==================================
+ports                                   edge   layers      pins   span                       pitch
+======================================  =====  ==========  =====  =========================  ==================================
+PHY, tiles 0 to 3                       west   M4, M6      5,312  21.084 to 766.480          0.048 (M4), 0.064 (M6)
+TSV, tiles 4 to 7                       east   M4, M6      2,912  21.084 to 766.224          0.048 (M4), 0.064 (M6)
+TSV, tiles 0 and 1                      south  M3, M5, M7  1,456  121.977 to 156.924         0.036 (M3), 0.048 (M5), 0.064 (M7)
+PHY, tiles 4 and 5                      south  M3, M5, M7  2,656  156.816 to 219.933         as above
+TSV, tiles 2 and 3                      north  M3, M5, M7  1,456  121.977 to 156.717         as above
+PHY, tiles 6 and 7                      north  M3, M5, M7  2,656  155.792 to 219.933         as above
+``tbus_in``                             south  M5          576    34.188 to 307.596          0.192
+``tbus_out``                            north  M5          576    34.188 to 307.596          0.192
+AXI4-Lite                               south  M3          114    152.757 to 158.625         0.036
+``axi_aresetn``, ``rst_n``              south  M3          2      153.549, 158.769
+``clk``, ``clk_axi_out``, ``scan_clk``  south  M3          3      158.697, 158.733, 158.841
+``scan_en``, ``scan_in``, ``scan_out``  south  M3          73     158.877 to 162.369         0.036
+``test_mode``                           south  M3          1      162.441
+======================================  =====  ==========  =====  =========================  ==================================
 
 On the west and east edges, PHY ports run in PC order and TSV ports in
-via-lane order, from the south. The test-bus pins of a column sit at the tiles' own x
-positions, so the DRAM test engine's bus must land at the positions in the
-top's LEF. The LEF gives the exact pin positions.
+via-lane order, from the south, beside their tiles. The hand-off LEF gives
+each pin's shape and position.
+
+The DRAM test engine's bus must land on the test-bus pins, which sit at the
+tiles' own x positions. Bit ``k`` of ``tbus_out`` leaves on the north edge
+at exactly the x where bit ``k`` of ``tbus_in`` enters on the south edge.
+Both are on M5, with their centres 0.042 um inside the die. Within each run
+below the bits step east by 0.192 um, so bit 20, for example, is at
+37.980 + 3 × 0.192 = 38.556. In the tile's own coordinates the same bit is
+at x − 9.024 (west column) or x − 220.992 (east column), from 25.164 to
+86.604.
+
+===========  ===================  ===========  ===================
+west column  x                    east column  x
+===========  ===================  ===========  ===================
+0 to 16      34.188 to 37.260     288 to 304   246.156 to 249.228
+17 to 41     37.980 to 42.588     305 to 329   249.948 to 254.556
+42 to 66     43.308 to 47.916     330 to 354   255.276 to 259.884
+67 to 92     48.636 to 53.436     355 to 380   260.604 to 265.404
+93 to 117    54.156 to 58.764     381 to 405   266.124 to 270.732
+118 to 143   59.484 to 64.284     406 to 431   271.452 to 276.252
+144 to 165   65.532 to 69.564     432 to 453   277.500 to 281.532
+166 to 191   70.284 to 75.084     454 to 479   282.252 to 287.052
+192 to 216   75.804 to 80.412     480 to 504   287.772 to 292.380
+217 to 241   81.132 to 85.740     505 to 529   293.100 to 297.708
+242 to 267   86.460 to 91.260     530 to 555   298.428 to 303.228
+268 to 287   91.980 to 95.628     556 to 575   303.948 to 307.596
+===========  ===================  ===========  ===================
 
 Clocks and modes
 ----------------
@@ -118,9 +169,52 @@ two, a 25% duty cycle, so the master must use only its rising edge. While
 ``clk_axi_out`` runs at the full ``clk`` rate, so the AXI master must be held
 in reset for that time as well.
 
-The insertion delay from ``clk`` to the tiles' registers and to
-``clk_axi_out`` is measured on the routed top (see ``runs/``). The chip's
-tree should treat the ``clk`` pin as a sink with that delay.
+The chip's tree should treat the ``clk`` pin as a sink with the insertion
+delay below, and the AXI4-Lite master's clock arrives at ``clk_axi_out``
+with the delay in the last column. Each figure is the earliest to the latest
+arrival of the rising edge, in ps from the ``clk`` pin, over that group of
+sinks, without the 5% OCV that sign-off adds. The arrival at a tile's
+registers is the top's arrival at the tile's ``clk`` pin plus the tile's own
+tree, which its Liberty gives (``min_clock_tree_path`` and
+``max_clock_tree_path``) at the slew that reaches the pin. The spine's
+registers are all 9,239 of its own, those behind the divider's gate
+included. Measured by ``make report-insertion-delay`` on top-47's layout
+and parasitics, with the tile views of signoff-3.
+
+======  =================  ================  =================  ===============
+corner  tiles' clock pins  tiles' registers  spine's registers  ``clk_axi_out``
+======  =================  ================  =================  ===============
+SS      558.3 to 605.0     806.9 to 897.6    723.9 to 934.5     874.7 to 899.1
+TT      427.5 to 466.4     611.5 to 684.5    559.7 to 705.5     663.2 to 680.8
+FF      351.7 to 385.2     499.2 to 561.9    464.3 to 576.4     541.7 to 555.3
+======  =================  ================  =================  ===============
+
+The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
+
+Scan chains
+-----------
+
+Every register of the router is scanned except the six stages of its three
+reset synchronizers. In mode ``shift`` the chains load from ``scan_in`` and
+unload on ``scan_out`` on each rising edge of ``scan_clk`` while ``scan_en``
+is high. At the top, chains 0 to 15 run through tiles 0 to 3, chains 16 to 31
+through tiles 4 to 7, and chains 32 to 35 hold the spine's own registers (TSV
+data router specification, section Scan).
+
+============  ======  ==========  =============  ==============
+level         chains  flip-flops  longest chain  shortest chain
+============  ======  ==========  =============  ==============
+``tdr_tile``  16      15,854      991            990
+``tdr_top``   36      136,065     3,964          2,308
+============  ======  ==========  =============  ==============
+
+The top's chains 0 to 31 hold 3,960 to 3,964 flip-flops each, and chains 32
+to 35 hold 2,308 or 2,309. One load of the longest chain takes 3,964 cycles,
+39.6 us at 100 MHz. The scan flip-flops pass on their inverted output, so a
+chain of odd length returns its data inverted, which at the top is chain 35
+alone. Measured by ``make check-scan-shift``, which shifts a random pattern
+through every chain of the routed netlists of top-47 and signoff-3 and finds
+it at the far end (PASS at both levels).
 
 Port timing
 -----------
@@ -141,16 +235,29 @@ Power landing
 The router has no power ring and no supply pad of its own. VDD and VSS come
 only from the chip's bumps above it, which must form a 50 um checkerboard
 with VDD and VSS alternating, and each bump must land on a 16 um pad on M9 at
-the position that the router's grid assumes. M8 and M9 over the router carry
-its power grid and nothing else, so no chip signal may be routed there.
+the position that the router's grid assumes. The grid takes 7 columns and 16
+rows of pads, centred on the die, with the south-west pad (VDD) centred at
+(20.979, 19.305). M8 and M9 over the router carry its power grid and nothing
+else, so no chip signal may be routed there.
 
-The power at the peak workload (406.9 mW, 40.1 mW per tile, on top-46's
-layout) and the static drop for every tile and rail, the top's and the
-tile's part and their sum at 1.25 times that power against the
-specification's 3%, are in the run record ``runs/ir_handoff.rst``, with the
-bump plan and a drop map. If the chip rotates the block or moves the bump
-array relative to it, the top's drop analysis must be rerun, because every
-tile sees the bumps at a different offset.
+The power at the peak workload is taken over the 1,000 cycles in which the
+workload run measures its throughput, at TT.
+
+============  ==========  =========  ===================================
+level         power (mW)  layout     run
+============  ==========  =========  ===================================
+``tdr_tile``  40.12       signoff-3  signoff-4, the tile's sign-off run
+``tdr_top``   pending     top-47     top-47, the top's sign-off run
+============  ==========  =========  ===================================
+
+The top's figure counts its eight tiles at the tile's own figure. On top-46's
+layout the router drew 406.9 mW (run ir-2). The static drop for every tile
+and rail on that layout, the top's and the tile's part and their sum at 1.25
+times that power against the specification's 3%, is in the run record
+``runs/ir_handoff.rst``, with the bump plan and a drop map. If the chip
+rotates the block or moves the bump array relative to it, the top's drop
+analysis must be rerun, because every tile sees the bumps at a different
+offset.
 
 Reset and bring-up
 ------------------
@@ -163,6 +270,23 @@ is given in ``clk_axi`` cycles and ``clk_axi`` runs at the full rate while
 both resets are asserted. The host PHY and the far side are reset by the same
 ``rst_n``. While in reset they must hold their valid and ready outputs low,
 and they must start again at a word boundary.
+
+Each reset pin acts a few cycles after it changes, both when it is asserted
+and when it is released unless the table says otherwise. The counts are
+rising edges of the reset's own clock from the first edge that samples the
+new level at the pin. ``rst_n`` passes a two-stage synchronizer, three
+registers in the spine and the tile's own reset register, and reaches the
+ring master and counter collection one cycle later. ``axi_aresetn`` passes a
+two-stage synchronizer and a two-stage stretch, which also holds the AXI
+slave for two ``clk_axi`` cycles after the joint reset ends. The two resets
+asserted together must overlap by at least 4 ``clk`` cycles.
+
+===============  ===========  ===========================================================  ==============
+reset            clock        cycles from the pin                                          minimum length
+===============  ===========  ===========================================================  ==============
+``rst_n``        ``clk``      6 to the tiles, 7 to the ring master and counter collection  16 cycles
+``axi_aresetn``  ``clk_axi``  3 until the AXI slave is in reset, 4 until it leaves it      8 cycles
+===============  ===========  ===========================================================  ==============
 
 After both resets end, the tiles leave reset together and the ring one cycle
 later. Every tile starts enabled, with the default steering, clear masks and
