@@ -1,7 +1,7 @@
 # TSV data router: top-level make file
 BUILD ?= build
 
-.PHONY: all ci model sim tile top signoff handoff check-handoff clean
+.PHONY: all ci model sim tile top signoff handoff check-handoff clean help
 
 all: tile top
 
@@ -37,3 +37,18 @@ handoff check-handoff:
 
 clean:
 	rm -rf $(BUILD)/*
+
+help:
+	@echo "make ci                  landing checks: sign-off's function checks at both levels, the tile's flow to"
+	@echo "                         placement with equivalence and early sign-off, the top's synthesis, reset check"
+	@echo "make model               ordering models of both directions"
+	@echo "make tile-eco            tile: synthesis, layout, hold ECO, GDS and views (build/tile/eco)"
+	@echo "make top-final           top on the tile's views: layout, ECO, trims, rerouted stretches, final DEF and GDS"
+	@echo "make signoff             every level from synthesis, the sign-off command at both levels with --record,"
+	@echo "                         then the project's checks (make check-scripts); fails if any step did"
+	@echo "make check-scripts       SLVT share, combined drop, clock levels, flat timing, scan shift, reset check"
+	@echo "make handoff             hand-off views of both levels into build/handoff, then their read-back"
+	@echo "make ir-handoff          drop per tile and rail at 1.25 times the workload's power, with the drop map"
+	@echo "make report-pins         die, core, tile places and pin groups from the final DEFs"
+	@echo "make report-insertion-delay  clock insertion delay at SS, TT and FF from the top's sign-off run"
+	@echo "make report-worst-paths  worst setup and hold paths of the top's sign-off run"
