@@ -142,3 +142,73 @@ specification counts port budgets from (at SS, the reference register's early an
 are 729.5 and 836.0 ps). The top was closed on sign-off's reading, and under the router's timer the
 far tiles' outputs miss by up to 52.9 ps. A run of the check takes 9 to 14 minutes in OpenSTA,
 against about 2 in the router's timer.
+
+Run flat-2: top-47 on the tile views from sign-off's extraction
+---------------------------------------------------------------
+
+The same check on top-47's layout (``runs/top_closure_6.rst``), with the netlist, parasitics and
+run-time libraries of top-47's slack run (``make check-flat-timing TOP_RUN=build/so_b4e``, the
+same layout and extraction as its whole sign-off run) and the tile's from its sign-off run
+signoff-4. The func SS run was stopped once for memory and its result kept; the other three ran
+after it.
+
+.. code-block:: text
+
+   ok   setup func  SS WNS      1.9 ps  TNS        0.0 ps
+   ok   hold  func  SS WNS      2.2 ps  TNS        0.0 ps
+   ok   hold  func  FF WNS      1.2 ps  TNS        0.0 ps
+   ok   setup shift SS WNS    821.6 ps  TNS        0.0 ps
+   ok   hold  shift SS WNS      2.7 ps  TNS        0.0 ps
+   ok   hold  shift FF WNS      1.5 ps  TNS        0.0 ps
+
+PASS in all four runs. Every hop met, the least setup slack 87.1 ps (tile 5 to tile 4, ring) and the least hold slack
+68.5 ps (tile 2 to tile 3, at FF). The worst port paths, read with the tile as its views (sign-off,
+``make report-worst-paths``) and as netlists (this check), before and after the views were written
+from sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - path
+     - views (ps)
+     - flat (ps)
+     - views minus flat
+   * - top-46
+     - ``phy_wr_dbi[395]`` to tile 6
+     - +1.5
+     - +1.1
+     - +0.4
+   * - top-46
+     - ``phy_wr_data[2960]`` to tile 5
+     - +0.1
+     - +3.2
+     - -3.1
+   * - top-47
+     - ``phy_wr_data[2083]`` to tile 4
+     - +0.9
+     - +1.9
+     - -1.0
+   * - top-47
+     - ``phy_wr_data[3168]`` to tile 6
+     - +2.6
+     - +3.3
+     - -0.7
+   * - top-47
+     - ``phy_wr_data[3185]`` to tile 6
+     - +3.0
+     - +3.2
+     - -0.2
+   * - top-47
+     - ``tbus_in[378]`` to tile 4
+     - +3.8
+     - +3.9
+     - -0.1
+   * - top-47, hold FF
+     - ``tbus_in[424]`` to tile 4
+     - +1.1
+     - +1.2
+     - -0.1
+
+On top-47 the views read 0.1 to 1.0 ps less slack than the netlists on the five worst port paths,
+so none is optimistic; on top-46 one of two was 0.4 ps optimistic.
