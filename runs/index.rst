@@ -767,3 +767,58 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - -
      - -
      - ``handoff.rst``
+   * - signoff-4
+     - tile
+     - a78d113, tile views from sign-off's extraction (layout of signoff-3)
+     - whole sign-off run with record (SIGNOFF PASS, 27 passed, die 20,039 um2, 40.12 mW at the workload window)
+     - +1.9
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 11,261
+     - ``top_closure_6.rst``
+   * - top-47
+     - top
+     - 2d6ca7c (a78d113 for the final check), on signoff-4's views
+     - trims respace chains and reroute detours; ``signoff run --only slack``
+     - +0.92
+     - 0
+     - +1.1
+     - 0
+     - -
+     - -
+     - ``top_closure_6.rst``
+   * - top-47
+     - top
+     - a78d113
+     - whole sign-off run, killed for memory after 32 minutes with 16 checks passed
+     - +0.92
+     - 0
+     - +1.1
+     - 0
+     - -
+     - -
+     - ``top_closure_6.rst``
+   * - drc-2, drc-3
+     - top
+     - a78d113, top-47's layout
+     - ``--only drc`` with seeds 2 and 3, 553 windows each (PASS)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - ``top_closure_6.rst``
+   * - flat-2
+     - both
+     - a78d113, top-47's slack run and signoff-4
+     - flat timing, func and shift at SS and FF (PASS)
+     - +1.9
+     - 0
+     - +1.2
+     - -
+     - -
+     - -
+     - ``flat_timing.rst``

@@ -5,6 +5,8 @@ tdr_tile,bench_random_read_gbps,140.6
 tdr_tile,bench_random_write_gbps,157.5
 tdr_tile,bench_read_gbps,288
 tdr_tile,bench_read_latency_cycles,5
+tdr_tile,bench_workload_from_ns,211.36
+tdr_tile,bench_workload_to_ns,1100.36
 tdr_tile,bench_write_gbps,288
 tdr_tile,bench_write_latency_cycles,5
 tdr_tile,cell_area_um2,11261.2
@@ -14,7 +16,7 @@ tdr_tile,excepted_endpoints,0
 tdr_tile,exceptions,2
 tdr_tile,hold_slack_ns,0.001534
 tdr_tile,period_ns,0.889
-tdr_tile,power_mw,39.4966
+tdr_tile,power_mw,40.1203
 tdr_tile,setup_slack_ns,0.001941
 tdr_tile,synth_cells,58992
 tdr_tile,timed_endpoints,66300

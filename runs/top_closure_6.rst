@@ -181,3 +181,35 @@ but sign-off's slack check failed:
 So the far tiles' inputs and the spread limit cannot both be met by the tile clocks alone on this
 layout; the chains must get faster first (the respacing of every chain above). The miss stands in
 ``signoff/pending``.
+
+Sign-off runs
+-------------
+
+The tile's whole sign-off run signoff-4 (``signoff run signoff/tdr_tile.toml -j 6 --record`` at
+commit a78d113, 35 minutes) gave SIGNOFF PASS with 27 checks passed, the locked die-area goal
+(20,039 of 20,040 um2) among them. Its power is now taken over the workload run's throughput
+window (40.12 mW, 39.50 before), which ``--record`` wrote to ``runs/signoff.csv``.
+
+The top's whole run (``signoff run signoff/tdr_top.toml -j 4 --record``, same commit) was killed
+by the kernel for memory after 32 minutes, while two drc draws, the flat check and continuous
+integration ran beside it. Before that it had passed lock, size, structure, design, placement,
+equiv, crossings, grid, parasitics, electrical (13 of 13), slack (36 of 36, setup +0.92 ps, hold
++1.1 ps), corners, rtl, macros, lvs, power (3 of 3, each tile counted with signoff-4's 40.12 mW)
+and bench (16 of 16), so it wrote no record. The checks that it had not reached ran again in a run
+of their own:
+
+.. code-block:: text
+
+   signoff run signoff/tdr_top.toml --only routing,ir,clocks,gatesim,sdc,constrained,exceptions,levels,goals --out build/so_b4f -j 4
+
+   PASS  gatesim      24 of 24 items passed, 1550 s
+   PASS  routing      6 of 6 items passed, 1685 s
+   PASS  ir           2 of 2 items passed, 1753 s
+         note: static, with ideal supplies: VDD at the 504 points of power.sources; VSS at the 504 points of power.sources
+
+The top alone drops 10.50 mV (1.50%) on VDD and 10.26 mV (1.47%) on VSS at the workload's power,
+read from the run's voltage files. The run had not ended when this record was written (clocks, sdc,
+constrained, exceptions, levels and goals still running at 50 minutes), so it has no report yet,
+and the combined drop (``make check-ir-combined``, which reads the tiles' power from that report)
+has not run on top-47. The drc check's own draw was not rerun: the killed run had not reached it,
+and the two further draws above passed.
