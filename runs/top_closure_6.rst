@@ -1,5 +1,5 @@
 Top on tile views from sign-off's extraction (run top-47)
-========================================================
+=========================================================
 
 Until now the tile's Liberty views were written from the router's own extraction, while sign-off
 extracts the tile with OpenROAD's extractor. Since commit 31f7971 the views read the SPEF that
