@@ -10,16 +10,19 @@ ECO already used), one timing model a corner in a session of its own, from the c
 Tile views before and after
 ---------------------------
 
-On the first entry of each table (smallest slew and load), the new views against those of top-46:
+The mean change on the first entry of each table (smallest slew and load), new views against
+those of top-46, over the 1,373 outputs and 1,391 inputs. Single pins differ by more where the two
+views' tables have different index points, so ranges are not given.
 
-=========================  ===================  ===================
-arc                        slow, mean (range)   fast, mean (range)
-=========================  ===================  ===================
-clock to output, rise      -3.5 ps (-14 to +16) -0.9 ps (-10 to +14)
-setup at inputs, rise      -0.4 ps (-5 to +7)   -0.6 ps (-3 to +5)
-hold at inputs, rise       +0.4 ps (-7 to +5)   +0.7 ps (-5 to +3)
-clock tree path, max rise  -0.7 ps              +0.4 ps
-=========================  ===================  ===================
+==========================  ==========  ==========
+arc                         slow        fast
+==========================  ==========  ==========
+clock to output, rise       -3.5 ps     -0.9 ps
+clock to output, fall       -3.4 ps     -0.8 ps
+setup at inputs, rise       -0.4 ps     -0.6 ps
+hold at inputs, rise        +0.4 ps     +0.7 ps
+clock tree path, max rise   -0.7 ps     +0.4 ps
+==========================  ==========  ==========
 
 The clock pin's capacitance went from 1.68 to 1.64 fF. The tile's own timing on the new SPEF reads
 setup +4.9 ps at SS and hold +0.8 ps at FF in the router's timer (+3.3 and +3.9 ps on its own
