@@ -257,13 +257,9 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $routed $name] || [$inst getPlacementStatus] ne "PLACED"} continue
     if {[lindex [dict get $routed $name] 0] ne [[$inst getMaster] getName]} continue
-    $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+legalize_around $locked
 check_placement -verbose
 
 # Wires off every net whose pins were added or moved; a cell that changed only its threshold keeps

@@ -135,3 +135,14 @@ proc repair_shift_hold {estimate} {
     repair_hold -hold_margin $::env(TOP_SHIFT_HOLD_MARGIN)
     puts "shift hold repair: func $before before, [setup_summary] after"
 }
+
+# Legalizes the placed cells other than those given, which stay where they are
+proc legalize_around {locked} {
+    foreach inst $locked {
+        $inst setPlacementStatus LOCKED
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}

@@ -56,13 +56,9 @@ if {[llength $moved]} {
     set locked {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $moved $inst] >= 0} continue
-        $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
+    legalize_around $locked
     check_placement -verbose
     foreach inst $moved {
         $inst setDoNotTouch 1
