@@ -144,7 +144,8 @@ module tdr_dn_array #(
     .out_ready      (w4_ready),
     .out_data       (w3_data),
     .empty          (w3_empty),
-    .flush_drops    (w3_drops)
+    .flush_drops    (w3_drops),
+    .taken_data     ()
   );
 
   // Lane remap
@@ -195,7 +196,8 @@ module tdr_dn_array #(
     .out_ready      (w5_ready),
     .out_data       (w4_data),
     .empty          (w4_empty),
-    .flush_drops    (w4_drops)
+    .flush_drops    (w4_drops),
+    .taken_data     ()
   );
 
   // W5 TSV port register
@@ -225,7 +227,8 @@ module tdr_dn_array #(
     .out_ready      (tsv_ready),
     .out_data       (w5_data),
     .empty          (w5_empty),
-    .flush_drops    (w5_drops)
+    .flush_drops    (w5_drops),
+    .taken_data     ()
   );
 
   assign tsv_valid = w5_valid & port_run;

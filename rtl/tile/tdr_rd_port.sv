@@ -119,7 +119,8 @@ module tdr_rd_port (
     .out_ready      (r4_ready),
     .out_data       (r3_data),
     .empty          (r3_empty),
-    .flush_drops    (r3_drops)
+    .flush_drops    (r3_drops),
+    .taken_data     ()
   );
 
   // DBI encode
@@ -182,7 +183,8 @@ module tdr_rd_port (
     .out_ready      (r5_ready & ~fill_mode),
     .out_data       (r4_data),
     .empty          (r4_empty),
-    .flush_drops    (r4_drops)
+    .flush_drops    (r4_drops),
+    .taken_data     ()
   );
 
   // Port framing and fill
@@ -249,7 +251,8 @@ module tdr_rd_port (
     .out_ready      (phy_ready),
     .out_data       (r5_data),
     .empty          (r5_empty),
-    .flush_drops    (r5_drops)
+    .flush_drops    (r5_drops),
+    .taken_data     ()
   );
 
   assign {phy_ecc, phy_dbi, phy_data} = r5_data;

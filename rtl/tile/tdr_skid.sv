@@ -21,7 +21,8 @@ module tdr_skid #(
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data,
   output logic             empty,
-  output logic [1:0]       flush_drops
+  output logic [1:0]       flush_drops,
+  output logic [WIDTH-1:0] taken_data
 );
 
   logic             main_valid;
@@ -120,6 +121,7 @@ module tdr_skid #(
   assign out_valid      = main_valid;
   assign out_data       = main_data;
   assign empty          = ~main_valid & ~skid_valid;
+  assign taken_data     = skid_data;
 
   // Occupancy
   // skid_select is a copy of skid_valid that drives only the data mux, so that
@@ -180,7 +182,10 @@ module tdr_skid #(
   if (INPUT_PORT) begin : g_input_banks
     // The entries load whenever they are free, from registered state alone, so
     // in_valid from the port reaches only the occupancy flags. A free entry may
-    // take a beat that is not valid, which nothing reads.
+    // take a beat that is not valid, which nothing reads. The skid entry is
+    // free whenever a beat is pushed, so in the cycle after a push taken_data
+    // holds that beat, whether it went to main or skid and whatever a flush
+    // does to the occupancy.
     logic main_free;
 
     assign main_free = ~main_valid | out_ready;

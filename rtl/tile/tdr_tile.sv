@@ -52,15 +52,17 @@ module tdr_tile #(
 
   // Tile reset registers
   // Copies of one reset register, each placed by the logic or the ports that it
-  // serves. The port copies (west per PC, east per array) gate nothing but the
-  // valid and ready outputs, two each, and they hold rst_n itself, the polarity
-  // that the output gate takes. Synthesis keeps equal registers apart.
+  // serves. The port copies (west per PC, east per array, one for the ring)
+  // gate nothing but the valid and ready outputs, and they hold rst_n itself,
+  // the polarity that the output gate takes, so every such output is low from
+  // the first cycle of the tile's reset. Synthesis keeps equal registers apart.
   logic       reset;
   logic       ring_reset;
   logic [3:0] west_reset;
   logic [3:0] east_reset;
   logic [7:0] west_port_run;
   logic [3:0] east_port_run;
+  logic       ring_port_run;
 
   always_ff @(posedge clk) begin
     reset         <= ~rst_n;
@@ -69,6 +71,7 @@ module tdr_tile #(
     east_reset    <= {4{~rst_n}};
     west_port_run <= {8{rst_n}};
     east_port_run <= {4{rst_n}};
+    ring_port_run <= rst_n;
   end
 
   // Scan chains are stitched after placement.
@@ -101,6 +104,7 @@ module tdr_tile #(
   ) u_ctrl (
     .clk              (clk),
     .reset            (ring_reset),
+    .port_run         (ring_port_run),
     .scan_en          (scan_en),
     .cfg_in_valid     (cfg_in_valid),
     .cfg_in_flit      (cfg_in_flit),

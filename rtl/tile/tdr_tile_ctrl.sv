@@ -8,6 +8,7 @@ module tdr_tile_ctrl #(
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 port_run,
   input  logic                 scan_en,
   input  logic                 cfg_in_valid,
   input  logic [47:0]          cfg_in_flit,
@@ -443,13 +444,19 @@ module tdr_tile_ctrl #(
     .gated_clk   (out_clk)
   );
 
+  // port_run is low from the first cycle of the tile's reset, one cycle before
+  // reset clears out_valid.
+  logic out_valid;
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      cfg_out_valid <= 1'b0;
+      out_valid <= 1'b0;
     end else begin
-      cfg_out_valid <= request_valid;
+      out_valid <= request_valid;
     end
   end
+
+  assign cfg_out_valid = out_valid & port_run;
 
   always_ff @(posedge out_clk) begin
     cfg_out_flit <= out_flit_next;

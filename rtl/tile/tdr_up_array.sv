@@ -1,8 +1,10 @@
 // Up path of one via array, stages R1 and R2.
 // R1 is the TSV port register. The port frames beats by its own count, and
 // once enable is low it opens only inside a word or for the one word it owes.
-// R2 applies the inverse remap, tags every beat with the pc and seq of its
-// beat 0, and feeds the framing check and the spare-TSV monitors.
+// R2 applies the inverse remap and tags every beat with the pc and seq of its
+// beat 0. The framing check and the spare-TSV monitors read each beat in the
+// cycle after the port takes it, from R1's copy of the taken beat, so a flush
+// that drops the beat in R1 does not hide it from them.
 module tdr_up_array #(
   parameter int REMAP_REACH = 8
 ) (
@@ -95,6 +97,7 @@ module tdr_up_array #(
   logic                r2_ready;
   logic                r1_empty;
   logic [1:0]          r1_drops;
+  logic [R1_WIDTH-1:0] r1_taken;
 
   tdr_skid #(
     .WIDTH       (R1_WIDTH),
@@ -117,7 +120,8 @@ module tdr_up_array #(
     .out_ready      (r2_ready),
     .out_data       (r1_data),
     .empty          (r1_empty),
-    .flush_drops    (r1_drops)
+    .flush_drops    (r1_drops),
+    .taken_data     (r1_taken)
   );
 
   // R1 fields
@@ -131,12 +135,11 @@ module tdr_up_array #(
   assign {framed_beat, rx_seq, rx_pc, rx_beat, r1_lane} = r1_data;
   assign move = r1_valid & r2_ready;
 
-  // Word tags from beat 0
+  // Word tags from beat 0, in the order that beats move to R2
   logic [2:0] held_pc;
   logic [3:0] held_seq;
   logic [2:0] word_pc;
   logic [3:0] word_seq;
-  logic       mismatch;
 
   always_ff @(posedge clk) begin
     if (move && framed_beat == 2'd0) begin
@@ -147,22 +150,53 @@ module tdr_up_array #(
 
   assign word_pc  = (framed_beat == 2'd0) ? rx_pc : held_pc;
   assign word_seq = (framed_beat == 2'd0) ? rx_seq : held_seq;
-  assign mismatch = (rx_beat != framed_beat)
-                  | ((framed_beat != 2'd0) & ((rx_pc != held_pc) | (rx_seq != held_seq)));
 
   // Framing check and spare monitors
+  // taken is high in the cycle after a handshake, when r1_taken holds the beat
+  // that the port took. The check keeps the pc and seq of the last beat 0
+  // taken, in the order that the port takes beats.
+  logic        taken;
+  logic [79:0] taken_lane;
+  logic [1:0]  taken_beat;
+  logic [2:0]  taken_pc;
+  logic [3:0]  taken_seq;
+  logic [1:0]  taken_framed;
+  logic [2:0]  port_pc;
+  logic [3:0]  port_seq;
+  logic        mismatch;
+
+  assign {taken_framed, taken_seq, taken_pc, taken_beat, taken_lane} = r1_taken;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= handshake;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (taken && taken_framed == 2'd0) begin
+      port_pc  <= taken_pc;
+      port_seq <= taken_seq;
+    end
+  end
+
+  assign mismatch = (taken_beat != taken_framed)
+                  | ((taken_framed != 2'd0) & ((taken_pc != port_pc) | (taken_seq != port_seq)));
+
   logic [127:0] lane_padded;
 
-  assign lane_padded = {48'd0, r1_lane};
+  assign lane_padded = {48'd0, taken_lane};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       frame_error <= 1'b0;
       spare_hit   <= 8'd0;
     end else begin
-      frame_error <= move & mismatch;
+      frame_error <= taken & mismatch;
       for (int m = 0; m < 8; m++) begin
-        spare_hit[m] <= move & lane_padded[spare_tsv[7*m +: 7]];
+        spare_hit[m] <= taken & lane_padded[spare_tsv[7*m +: 7]];
       end
     end
   end
@@ -211,7 +245,8 @@ module tdr_up_array #(
     .out_ready      (out_ready),
     .out_data       (r2_data),
     .empty          (r2_empty),
-    .flush_drops    (r2_drops)
+    .flush_drops    (r2_drops),
+    .taken_data     ()
   );
 
   assign {out_seq, out_pc, out_beat, out_lanes} = r2_data;

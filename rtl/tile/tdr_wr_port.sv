@@ -115,7 +115,8 @@ module tdr_wr_port (
     .out_ready      (w1_ready),
     .out_data       (w1_data),
     .empty          (w1_empty),
-    .flush_drops    (w1_drops)
+    .flush_drops    (w1_drops),
+    .taken_data     ()
   );
 
   // W1 fields
