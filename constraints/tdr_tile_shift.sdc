@@ -14,9 +14,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Scan enable is held high for the whole shift; capture is timed in func.
-set_case_analysis 1 [get_ports scan_en]
-
 # Port electrical environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]
@@ -30,6 +27,12 @@ set_input_delay {*}$outside -max 4000 [get_ports scan_in]
 set_input_delay {*}$outside -min 0 [get_ports scan_in]
 set_output_delay {*}$outside -max 4000 [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
+
+# Scan enable
+# The tester changes scan_en between the last shift edge and the capture edge, so it is timed as data:
+# each change reaches every SE pin and clock-gate test enable within the period, with the chains' budget.
+set_input_delay {*}$outside -max 4000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Functional ports keep their func budgets
 set_input_delay {*}$outside -max 650 [get_ports {phy_wr_valid phy_wr_data phy_wr_dbi phy_wr_ecc phy_wr_bg phy_rd_ready}]

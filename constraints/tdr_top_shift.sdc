@@ -8,9 +8,6 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 # is held open and the reset synchronizers are held inactive.
 set_case_analysis 1 [get_ports test_mode]
 
-# scan_en is high while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
-
 # AXI clock
 # The divider's clock gate is held open by test_mode, so the AXI registers run on scan_clk. A gate
 # whose test enable is tied high passes no edge in the timer, so the clock is named on its output.
@@ -52,6 +49,11 @@ set_input_delay {*}$outside -max 2000 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 2000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# The tester changes scan_en between the last shift edge and the capture edge, so it is timed as data
+# with the same budget, through the spine to every tile's scan_en pin and the top's own SE pins.
+set_input_delay {*}$outside -max 2000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # Data ports
 # The PHY, TSV, test-bus and AXI ports still reach the port registers in this mode, and get the

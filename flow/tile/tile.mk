@@ -193,6 +193,19 @@ $(TILE_ECO_VIEWS)/timing.log: $(TILE_ECO_VIEWS)/tdr_tile.lef flow/tile/timing_fi
 	! grep -E 'WNS -' $@.new
 	mv $@.new $@
 
+# scan_en in mode shift on the final tile, at the slow and fast corners; fails where it is untimed or missed
+TILE_SCAN_ENABLE := $(TILE_ECO)/scan_enable
+$(TILE_SCAN_ENABLE)/passed: $(TILE_ECO)/tdr_tile.odb $(TILE_ECO)/rcx/tdr_tile.spef flow/common/scan_enable.tcl \
+    constraints/tdr_tile_shift.sdc
+	mkdir -p $(@D)
+	$(foreach corner,slow fast,SCAN_ENABLE_LEFS= SCAN_ENABLE_LIBS="$(TILE_CORNER_LIBS_$(corner))" SCAN_ENABLE_ODB=$< \
+	  SCAN_ENABLE_SDC=constraints/tdr_tile_shift.sdc SCAN_ENABLE_SPEF=$(TILE_ECO)/rcx/tdr_tile.spef \
+	  SCAN_ENABLE_PLATFORM_DIR=$(TILE_PLATFORM_DIR) SCAN_ENABLE_CORNER=$(corner) SCAN_ENABLE_REPORT=$(@D)/shift_$(corner).rpt \
+	  $(call layout_script,flow/common/scan_enable.tcl,$(@D)/shift_$(corner).log,$(TILE_ECO_THREADS)) \
+	  || { tail -3 $(@D)/shift_$(corner).log; exit 1; } &&) true
+	grep -h '^scan_en in mode shift' $(@D)/shift_slow.log $(@D)/shift_fast.log
+	touch $@
+
 # Grid drop at the typical corner, scaled to the workload estimate of 22.5 mW; 0.4% is the tile's
 # share of the drop limit
 TILE_IR := $(TILE_BUILD)/ir
@@ -259,7 +272,7 @@ tile-route: $(TILE_RESULTS)/5_route.odb
 tile-final: $(TILE_FINAL)/tdr_tile.def
 tile-views: $(TILE_VIEWS)/tdr_tile.lef $(TILE_VIEWS)/timing.log
 tile-ir: $(TILE_IR)/passed
-tile-eco: $(TILE_ECO)/tdr_tile.gds $(TILE_ECO_VIEWS)/tdr_tile.lef $(TILE_ECO_VIEWS)/timing.log
+tile-eco: $(TILE_ECO)/tdr_tile.gds $(TILE_ECO_VIEWS)/tdr_tile.lef $(TILE_ECO_VIEWS)/timing.log $(TILE_SCAN_ENABLE)/passed
 tile-floorplan-check: $(TILE_BUILD)/floorplan.checked
 tile-equivalence: $(TILE_EQUIV)/passed
 tile-early: $(TILE_EARLY)/passed

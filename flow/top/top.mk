@@ -7,7 +7,7 @@ export TOP_FLOW
 export TOP_RESULTS = $(CURDIR)/$(TOP_BUILD)/results
 TOP_RTL = $(wildcard rtl/common/*.sv) rtl/tile/tdr_tile.sv $(wildcard rtl/top/*.sv)
 
-.PHONY: top top-ci top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-trim top-final top-picture top-early top-ir-grid top-sources top-check-floorplan
+.PHONY: top top-ci top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-trim top-final top-picture top-early top-ir-grid top-sources top-check-floorplan top-scan-enable
 
 # Floorplan, grid-only drop and floorplan check
 top: top-ir-grid top-check-floorplan
@@ -84,7 +84,7 @@ $(TOP_RESULTS)/5_5_trim.odb: $(TOP_RESULTS)/5_4_reroute.odb $(TOP_RESULTS)/5_4_r
 	$(call top_layout,trim.tcl,5_5_trim)
 
 # Final DEF, extracted timing, and the GDS with the tiles' own layout merged in
-top-final: $(TOP_FINAL_GDS)
+top-final: $(TOP_FINAL_GDS) $(TOP_SCAN_ENABLE)/passed
 $(TOP_FINAL_DEF): $(TOP_RESULTS)/5_5_trim.odb flow/top/final.tcl flow/top/report.tcl
 	$(call top_layout,final.tcl,6_final)
 $(TOP_FINAL_GDS): $(TOP_FINAL_DEF) $(TOP_TILE_GDS) flow/top/merge_gds.py
@@ -92,6 +92,23 @@ $(TOP_FINAL_GDS): $(TOP_FINAL_DEF) $(TOP_TILE_GDS) flow/top/merge_gds.py
 	    -rd lefs="$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_LVT_CELL_LEF) $(TOP_SLVT_CELL_LEF) $(TOP_TILE_LEF)" -rd cells="$(TOP_CELL_GDS)" \
 	    -rd blocks="$(TOP_TILE_GDS)" -rd top=tdr_top -rd out=$@ -r flow/top/merge_gds.py \
 	    > $(TOP_BUILD)/logs/6_merge_gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/6_merge_gds.log; exit 1; }
+
+# scan_en in mode shift on the final top, at the slow and fast corners; fails where it is untimed or missed
+TOP_SCAN_ENABLE := $(TOP_BUILD)/scan_enable
+TOP_CORNER_NAME_slow := SLOW
+TOP_CORNER_NAME_fast := FAST
+top-scan-enable: $(TOP_SCAN_ENABLE)/passed
+$(TOP_SCAN_ENABLE)/passed: $(TOP_FINAL_DEF) flow/common/scan_enable.tcl $(TOP_SHIFT_SDC)
+	mkdir -p $(@D)
+	$(foreach corner,slow fast,SCAN_ENABLE_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_LVT_CELL_LEF) $(TOP_SLVT_CELL_LEF) $(TOP_TILE_LEF)" \
+	  SCAN_ENABLE_LIBS="$(TOP_$(TOP_CORNER_NAME_$(corner))_LIBS) $(TOP_LVT_$(TOP_CORNER_NAME_$(corner))_LIBS) \
+	  $(TOP_SLVT_$(TOP_CORNER_NAME_$(corner))_LIBS) $(TOP_TILE_$(TOP_CORNER_NAME_$(corner))_LIB)" \
+	  SCAN_ENABLE_ODB=$(TOP_RESULTS)/6_final.odb SCAN_ENABLE_SDC=$(TOP_SHIFT_SDC) SCAN_ENABLE_SPEF=$(TOP_RESULTS)/6_final.spef \
+	  SCAN_ENABLE_PLATFORM_DIR=$(TOP_PLATFORM_DIR) SCAN_ENABLE_CORNER=$(corner) SCAN_ENABLE_REPORT=$(@D)/shift_$(corner).rpt \
+	  $(call layout_script,flow/common/scan_enable.tcl,$(@D)/shift_$(corner).log,$(TOP_THREADS)) \
+	  || { tail -3 $(@D)/shift_$(corner).log; exit 1; } &&) true
+	grep -h '^scan_en in mode shift' $(@D)/shift_slow.log $(@D)/shift_fast.log
+	touch $@
 
 # Placement picture
 TOP_PICTURE_WIDTH ?= 1000
