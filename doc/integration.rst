@@ -165,9 +165,12 @@ the TSV data router, section Resets).
 must clock the AXI4-Lite master. A master that divides ``clk`` on its own can
 end up a core cycle off. The clock is high for half a ``clk`` cycle in every
 two, a 25% duty cycle, so the master must use only its rising edge. While
-``rst_n`` and ``axi_aresetn`` are both asserted the gate is held open and
+``rst_n`` and ``axi_aresetn`` are both asserted, and until 2 or 3 ``clk``
+cycles after the first of them rises, the gate is held open and
 ``clk_axi_out`` runs at the full ``clk`` rate, so the AXI master must be held
-in reset for that time as well.
+in reset for that time as well. As the master shares ``axi_aresetn``,
+``rst_n`` must rise at least 4 ``clk`` cycles before ``axi_aresetn`` when both
+resets are asserted.
 
 The chip's tree should treat the ``clk`` pin as a sink with the insertion
 delay below, and the AXI4-Lite master's clock arrives at ``clk_axi_out``
@@ -263,8 +266,9 @@ Reset and bring-up
 ------------------
 
 At power-up the chip asserts both resets with ``clk`` running, ``test_mode``
-and ``scan_en`` low, and holds them for the minimum lengths and overlap
-given in Interface of the TSV data router, section Resets. We recommend
+and ``scan_en`` low, holds them for the minimum lengths and overlap given in
+Interface of the TSV data router, section Resets, and releases ``rst_n`` at
+least 4 ``clk`` cycles before ``axi_aresetn``. We recommend
 holding ``axi_aresetn`` for at least 16 ``clk`` cycles, because its minimum
 is given in ``clk_axi`` cycles and ``clk_axi`` runs at the full rate while
 both resets are asserted. The host PHY and the far side are reset by the same

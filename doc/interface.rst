@@ -10,13 +10,13 @@ testbench needs. The pipeline, floorplan and budgets are in the plan.
 Every port is synchronous to ``clk`` unless the tables say otherwise. Every
 transfer uses valid and ready: a beat moves in each cycle where both are high
 at the rising edge. A sender keeps valid high and its payload stable until
-the beat is taken. While valid is low the payload has no meaning and may
-take any value, on the router's outputs as on its inputs, and the receiver
-ignores it. Bit ranges below are for one tile. At the top every PHY,
-TSV and test-bus port is the concatenation of the eight tiles' ports, tile 0
-lowest (for example ``phy_wr_data[4095:0]`` with tile ``k`` at
-``[512k+511:512k]``, and ``tbus_in[575:0]`` with the west column in the low
-half).
+the beat is taken. On every port valid may be low between the beats of a
+word. While valid is low the payload has no meaning and may take any value, on
+the router's outputs as on its inputs, and the receiver ignores it. Bit ranges
+below are for one tile. At the top every PHY, TSV and test-bus port is the
+concatenation of the eight tiles' ports, tile 0 lowest (for example
+``phy_wr_data[4095:0]`` with tile ``k`` at ``[512k+511:512k]``, and
+``tbus_in[575:0]`` with the west column in the low half).
 
 Beats, words and lanes
 ----------------------
@@ -49,7 +49,7 @@ Tile ports
    * - ``rst_n``
      - in
      - 1
-     - core reset, active low, synchronous to ``clk`` (from the top's reset pipeline)
+     - core reset, active low, synchronous to ``clk`` (from the top's reset pipeline), low for at least 4 ``clk`` cycles
    * - ``phy_wr_valid``, ``phy_wr_ready``
      - in, out
      - 8, 8
@@ -245,8 +245,8 @@ It must keep these rules:
    ``tsv_up_pc`` and ``tsv_up_seq`` on each.
 2. The words of one PC carry ``tsv_up_seq`` 0, 1, 2 and so on, modulo 16,
    from reset or flush, and the far side raises valid on beat 0 of a PC's
-   word only after it has raised it on beat 0 of every earlier word of that
-   PC (on any array).
+   word only in the same cycle as or after it has raised it on beat 0 of
+   every earlier word of that PC (on any array).
 3. At most 16 words of one PC are between the far side and the host at any
    time. The host's read credits keep to this; the tile does not check it.
 
@@ -313,20 +313,22 @@ A flit has 48 bits:
      - write data, or read data on a response
 
 Each tile has one register on ``cfg_in`` and one on ``cfg_out``, so a flit
-that passes a tile takes two cycles. A tile that receives a request with hop
-0 performs it and sends a response with the same reg field, hop 0, its status
-and (for reads) the data. A request with another hop leaves with hop one
-less. A response passes unchanged. The ring runs from the top through tiles
-0, 1, 2, 3, 7, 6, 5, 4 and back, so tile ``k`` is reached with hop 0 to 7 in
-that order. The top keeps at most one flit on the ring at a time.
+that passes a tile takes two cycles. A tile performs a request with hop 0 in
+the cycle after it enters on ``cfg_in`` and sends a response with the same
+reg field, hop 0, its status and (for reads) the data. The response leaves on
+``cfg_out`` two cycles after the request entered, as a passing flit does. A
+request with another hop leaves with hop one less. A response passes
+unchanged. The ring runs from the top through tiles 0, 1, 2, 3, 7, 6, 5, 4 and
+back, so tile ``k`` is reached with hop 0 to 7 in that order. The top keeps at
+most one flit on the ring at a time.
 
 Tile registers
 --------------
 
 Register indices are word indices. ``RW`` registers read back what was
-written. A write to a read-only register, or a read of a write-only one, is
-done and has no effect (reads give 0). An index outside the table gives
-status 2.
+written. Bits outside the fields are not stored and read 0. A write to a
+read-only register, or a read of a write-only one, is done and has no effect
+(reads give 0). An index outside the table gives status 2.
 
 .. list-table::
    :header-rows: 1
@@ -397,13 +399,13 @@ up map, and the array's spare counters keep their counts.
 
 A clear-on-read register returns its value and clears it in one access. A
 monitor beat in the same cycle as that clear is kept, so the counter reads 1
-afterwards, and beats that a flush drops in that cycle likewise stay in
-``FLUSH_COUNT``. In ``ERROR`` an event and a write-1-to-clear of the same bit
-in one cycle leave the bit set. A write response carries data 0. A refused
-``CTRL`` write sets only ``ERROR[1]`` or ``ERROR[2]``, not ``ERROR[0]``.
-Each ``MASK`` word is judged on its own when it is written, with the other two
-words as they stand, so a fault list that needs several words can pass through
-an intermediate map on the way.
+afterwards, and a count that reaches ``FLUSH_COUNT`` in the cycle of the
+clearing read likewise stays in ``FLUSH_COUNT``. In ``ERROR`` an event and a
+write-1-to-clear of the same bit in one cycle leave the bit set. A write
+response carries data 0. A refused ``CTRL`` write sets only ``ERROR[1]`` or
+``ERROR[2]``, not ``ERROR[0]``. Each ``MASK`` word is judged on its own when
+it is written, with the other two words as they stand, so a fault list that
+needs several words can pass through an intermediate map on the way.
 
 Enable, drain and flush
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -431,16 +433,19 @@ of the read direction makes sure that an up word which waits for its
 ``seq`` always has its predecessor already owed or inside the tile, so a
 drain with a working host and far side always completes.
 
-A flush, in the cycle that it takes effect, drops every beat held in the
-tile and adds their number to ``FLUSH_COUNT``, closes every grant, clears
-every owed word, and restarts every ``seq`` count and every TSV port's beat
-count at 0 in both directions. The far side must restart its words and
-``seq`` counts at 0 as well before the tile is enabled again; a far side
-that has lost a word part-way sees ``tsv_dn_beat`` restart at 0. The PHY
-side keeps its framing: a PHY write port that is inside a word takes the
-rest of that word's beats and drops them (counted), and a PHY read port that
-has delivered part of a word completes it with beats of all zeros (data,
-DBI and ECC), also counted.
+A flush drops every beat held in the tile in the cycle that it takes effect,
+the cycle in which its response leaves on ``cfg_out``. Their number is in
+``FLUSH_COUNT`` for a read that enters ``cfg_in`` three or more cycles later,
+and so is each later dropped or zero beat (below) for a read that enters
+three or more cycles after its transfer at the PHY port. In the same cycle the
+flush closes every grant, clears every owed word, and restarts every ``seq``
+count and every TSV port's beat count at 0 in both directions. The far side
+must restart its words and ``seq`` counts at 0 as well before the tile is
+enabled again; a far side that has lost a word part-way sees ``tsv_dn_beat``
+restart at 0. The PHY side keeps its framing: a PHY write port that is inside
+a word takes the rest of that word's beats and drops them (counted), and a PHY
+read port that has delivered part of a word completes it with beats of all
+zeros (data, DBI and ECC), also counted.
 
 While ``enable`` is 0, a beat 0 that waits at an up port which takes no beat
 0 may change: the far side places it again on its own new lane map during a
@@ -487,16 +492,20 @@ answers every access with ``SLVERR`` until the core side has left reset. As
 seen at the AXI port, an access whose address and data handshakes both fall
 between 4 ``clk`` cycles after ``rst_n`` is low and 4 cycles after it is high
 again answers ``SLVERR`` (read data 0); nearer those edges either answer may
-come. An access already in flight when the reset starts answers ``OKAY`` or
-``SLVERR``, at the latest 8 ``clk`` cycles after ``rst_n`` rises.
-During an AXI reset alone the core side runs on; a ring access in flight
-completes on the core side and its response is dropped. While both resets
-are asserted together, the divider's clock gate is held open, so
+come, and an access whose handshakes come more than 8 ``clk`` cycles after
+``rst_n`` rises answers as usual. An access already in flight when the reset
+starts answers ``OKAY`` or ``SLVERR``, at the latest 8 ``clk`` cycles after
+``rst_n`` rises. During an AXI reset alone the core side runs on; a ring
+access in flight completes on the core side and its response is dropped. While
+both resets are asserted together, the divider's clock gate is held open, so
 ``clk_axi`` (and ``clk_axi_out``) equals ``clk`` and every register on it
 sees edges during the reset; the division by two restarts with a known phase
 when either reset ends, and the AXI slave leaves reset only afterwards.
 The AXI master shares ``axi_aresetn`` and must be held in reset while
-``clk_axi_out`` runs at the full rate.
+``clk_axi_out`` runs at the full rate, which lasts until 2 or 3 ``clk``
+cycles after the first of the two pins rises. When both resets are asserted,
+``rst_n`` must therefore rise at least 4 ``clk`` cycles before
+``axi_aresetn``.
 
 While ``test_mode`` is high, every register of the router runs on
 ``scan_clk``, ``clk_axi_out`` follows ``scan_clk`` without division, and
@@ -513,6 +522,7 @@ AXI4-Lite registers
 -------------------
 
 Addresses are byte addresses on 16 bits; every access is one 32-bit word.
+Bits outside the fields are not stored and read 0.
 
 .. list-table::
    :header-rows: 1
@@ -528,10 +538,10 @@ Addresses are byte addresses on 16 bits; every access is one 32-bit word.
    * - 0x0004
      - ``TOP_STATUS``
      - RO
-     - [0] core side out of reset; [1] a sweep is in progress
+     - [0] core side out of reset; [1] a sweep read is on the ring or being added (0 between two sweep reads, even while ``SWEEP_CTRL[0]`` is 1)
    * - 0x0008
      - ``SWEEP_CTRL``
-     - RW, reset 1
+     - RW, reset 1 by ``rst_n``; an AXI reset alone keeps it
      - [0] sweep enable
    * - 0x1000 + 0x100k + 0x20a + 4m
      - ``TOTAL_SPARE``
@@ -554,10 +564,10 @@ The others answer ``OKAY``. A write to ``ID`` or ``TOP_STATUS`` answers
 
 The slave takes one access at a time, in the order that they arrive; when a
 write (address and data) and a read arrive in the same cycle, the write goes
-first. A write's response is sent only when it is done, so a read that
-follows a write to the same address returns the written value. If a total
-is cleared in the same cycle as the sweep adds to it, the total becomes the
-added amount.
+first. A write arrives with the first of its address and data handshakes. A
+write's response is sent only when it is done, so a read that follows a write
+to the same address returns the written value. If a total is cleared in the
+same cycle as the sweep adds to it, the total becomes the added amount.
 
 The sweep runs while ``SWEEP_CTRL[0]`` is 1 and no AXI access is waiting for
 the ring. It reads (and so clears) every tile's ``SPARE_COUNT`` and
