@@ -253,7 +253,10 @@ It must keep these rules:
 The tile frames each up port by count, as the PHY side does. A beat whose
 ``tsv_up_beat`` or (on beats 1 to 3) ``tsv_up_pc`` or ``tsv_up_seq``
 differs from what the count and beat 0 give sets the array's framing error
-bit and is delivered as the count frames it.
+bit and is delivered as the count frames it. The bit is set even if a flush
+drops the beat, and for a beat taken in cycle ``t`` the error reaches
+``ERROR`` in cycle ``t+2``, so a read that the tile performs in ``t+3`` or
+later shows it.
 
 A PC's read port takes only the word that carries the PC's next expected
 ``seq``, and takes it from whichever array has it at its head. An array whose
@@ -276,7 +279,9 @@ Spare-TSV monitors
 Each array has eight up-direction monitors. Monitor ``m`` watches the
 ``m``-th unused TSV of the array's up lane map in ascending order (TSVs 72 to
 79 for a clear mask). Its 16-bit saturating counter adds one for each beat
-taken at the TSV port in which that TSV reads 1.
+taken at the TSV port in which that TSV reads 1, even if a flush drops the
+beat. The hit of a beat taken in cycle ``t`` reaches the counter in cycle
+``t+2``, so a read that the tile performs in ``t+3`` or later returns it.
 
 Test bus
 --------
@@ -398,14 +403,15 @@ repairable, and a repairable map is in force. ``SPARE_TSV`` follows the new
 up map, and the array's spare counters keep their counts.
 
 A clear-on-read register returns its value and clears it in one access. A
-monitor beat in the same cycle as that clear is kept, so the counter reads 1
-afterwards, and a count that reaches ``FLUSH_COUNT`` in the cycle of the
-clearing read likewise stays in ``FLUSH_COUNT``. In ``ERROR`` an event and a
-write-1-to-clear of the same bit in one cycle leave the bit set. A write
-response carries data 0. A refused ``CTRL`` write sets only ``ERROR[1]`` or
-``ERROR[2]``, not ``ERROR[0]``. Each ``MASK`` word is judged on its own when
-it is written, with the other two words as they stand, so a fault list that
-needs several words can pass through an intermediate map on the way.
+monitor hit that reaches the counter in the cycle of that clear is kept, so
+the counter reads 1 afterwards, and a count that reaches ``FLUSH_COUNT`` in
+the cycle of the clearing read likewise stays in ``FLUSH_COUNT``. In
+``ERROR`` an event that reaches a bit in the cycle of a write-1-to-clear of
+that bit leaves the bit set. A write response carries data 0. A refused
+``CTRL`` write sets only ``ERROR[1]`` or ``ERROR[2]``, not ``ERROR[0]``.
+Each ``MASK`` word is judged on its own when it is written, with the other two
+words as they stand, so a fault list that needs several words can pass through
+an intermediate map on the way.
 
 Enable, drain and flush
 ~~~~~~~~~~~~~~~~~~~~~~~
