@@ -160,8 +160,10 @@ foreach other $::env(TILE_ECO_CARRY) {
         foreach inst [lreverse $new] { take_out $inst }
       }
     }
-    # Last, one cell against a miss of under a cell's worth, down to the slow corner's 1 ps
-    if {!$done && $wanted == 1} {
+    # Last, one cell against a miss of under a cell's worth, down to the slow corner's 1 ps. It goes
+    # only where the end's own hold slack is under the estimate's error: above that the end passes as
+    # it stands, and the cell would take setup that the final extraction may not give.
+    if {!$done && $wanted == 1 && $margin - $miss < $::env(TILE_ECO_LAST_CELL_HOLD)} {
       foreach candidate $candidates {
         lassign $candidate name slack
         set pin [get_pins $name]
