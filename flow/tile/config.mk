@@ -42,7 +42,7 @@ export PDN_TCL = $(TILE_FLOW_DIR)/pdn.tcl
 # Power grid straps; the pin placer and the top read the same numbers
 export TILE_M5_STRAP_WIDTH = 0.12
 export TILE_M5_STRAP_SPACING = 0.072
-export TILE_M5_STRAP_PITCH = 5.4
+export TILE_M5_STRAP_PITCH = 4.32
 export TILE_M5_STRAP_OFFSET = 0.3
 export TILE_M6_STRAP_WIDTH = 0.288
 export TILE_M6_STRAP_SPACING = 0.096
