@@ -202,7 +202,10 @@ reset synchronizers. In mode ``shift`` the chains load from ``scan_in`` and
 unload on ``scan_out`` on each rising edge of ``scan_clk`` while ``scan_en``
 is high. At the top, chains 0 to 15 run through tiles 0 to 3, chains 16 to 31
 through tiles 4 to 7, and chains 32 to 35 hold the spine's own registers (TSV
-data router specification, section Scan).
+data router specification, section Scan). In mode ``shift`` ``scan_en`` is
+timed as data with the same 2 ns budget as ``scan_in``, so the test program
+may change it between the last shift and the capture edge in any cycle of
+``scan_clk``.
 
 ============  ======  ==========  =============  ==============
 level         chains  flip-flops  longest chain  shortest chain
