@@ -57,6 +57,9 @@ step top_early make top-ci
 # No control output unknown after each reset, in four states
 step reset_xcheck make xcheck
 
+# Tile bench: spare monitors, framing check and ring port around flush and reset
+step tile_bench make sim-tile
+
 # Collect the background checks
 for index in "${!pids[@]}"; do
   name=${names[$index]}
