@@ -26,6 +26,13 @@ set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The router's timer computes the mean a little apart from sign-off's and can take another register
+# beside it, and registers at the same mean arrival differ by up to 10 ps in their late arrival. The
+# layout flow therefore names the register that sign-off takes, where it knows it.
+if {[info exists ::env(TILE_PORT_REFERENCE)] && ![info exists ::env(SIGNOFF_MODE)]} {
+    set outside [list -clock clk -reference_pin [get_pins $::env(TILE_PORT_REFERENCE)]]
+}
+
 # PHY side, west edge
 set_input_delay {*}$outside -max 650 [get_ports {phy_wr_valid phy_wr_data phy_wr_dbi phy_wr_ecc phy_wr_bg phy_rd_ready}]
 set_input_delay {*}$outside -min 0 [get_ports {phy_wr_valid phy_wr_data phy_wr_dbi phy_wr_ecc phy_wr_bg phy_rd_ready}]

@@ -98,6 +98,15 @@ TILE_CORNERS := slow typical fast
 TILE_CORNER_LIBS_slow = $(TILE_LIBS)
 TILE_CORNER_LIBS_typical = $(subst _SS_,_TT_,$(TILE_LIBS))
 TILE_CORNER_LIBS_fast = $(subst _SS_,_FF_,$(TILE_LIBS))
+
+# The register that sign-off takes as the mean clock arrival at each corner of a routed tile, which
+# the router's own timer may not take; the ECO and the final timing time the ports from it
+# $(call tile_port_reference,DEF,SPEF,DIR)
+tile_port_reference = $(foreach corner,$(TILE_CORNERS),PORT_REFERENCE_LEFS="$(TILE_EXTRACT_LEFS)" \
+  PORT_REFERENCE_LIBS="$(TILE_CORNER_LIBS_$(corner))" PORT_REFERENCE_DEF=$(1) PORT_REFERENCE_SPEF=$(2) \
+  PORT_REFERENCE_SDC=$(TILE_SDC) PORT_REFERENCE_MODE=func PORT_REFERENCE_CLOCK=clk PORT_REFERENCE_CORNER=$(corner) \
+  PORT_REFERENCE_FILE=$(3)/$(corner).txt openroad -no_init -no_splash -threads $(TILE_ECO_THREADS) \
+  -exit flow/common/port_reference.tcl > $(3)/$(corner).log 2>&1 || { tail -5 $(3)/$(corner).log; exit 1; } &&) true
 $(TILE_BUILD)/rcx/tdr_tile.spef: $(TILE_RESULTS)/6_final.odb flow/common/extract.tcl
 	mkdir -p $(@D)
 	$(call tile_extract,$(TILE_RESULTS)/6_final.def,$@)
@@ -139,10 +148,16 @@ TILE_ECO_SETUP_MARGIN_typical := 80
 TILE_ECO_SETUP_MARGIN_slow := 5
 TILE_ECO_CARRY_slow := typical fast
 tile_eco_corner = $(patsubst %1,%,$(patsubst %2,%,$(1)))
+TILE_ECO_REFERENCE := $(TILE_ECO)/reference
+$(TILE_ECO_REFERENCE)/passed: $(TILE_ECO_SOURCE) $(TILE_BUILD)/rcx/tdr_tile.spef flow/common/port_reference.tcl $(TILE_SDC)
+	mkdir -p $(@D)
+	$(call tile_port_reference,$(TILE_RESULTS)/6_final.def,$(TILE_BUILD)/rcx/tdr_tile.spef,$(@D))
+	touch $@
 define tile_eco_pass
-$(TILE_ECO)/$(1).odb: $(if $(filter typical1,$(1)),$(TILE_ECO_SOURCE),$(TILE_ECO)/$(2).odb) flow/tile/eco_hold.tcl $(TILE_SDC)
+$(TILE_ECO)/$(1).odb: $(if $(filter typical1,$(1)),$(TILE_ECO_SOURCE) $(TILE_ECO_REFERENCE)/passed,$(TILE_ECO)/$(2).odb) flow/tile/eco_hold.tcl $(TILE_SDC)
 	mkdir -p $(TILE_ECO)
-	TILE_ECO_CORNER=$(call tile_eco_corner,$(1)) TILE_ECO_LIBS="$(TILE_CORNER_LIBS_$(call tile_eco_corner,$(1)))" \
+	TILE_PORT_REFERENCE='$$(shell cat $(TILE_ECO_REFERENCE)/$(call tile_eco_corner,$(1)).txt)' \
+	  TILE_ECO_CORNER=$(call tile_eco_corner,$(1)) TILE_ECO_LIBS="$(TILE_CORNER_LIBS_$(call tile_eco_corner,$(1)))" \
 	  TILE_ECO_SOURCE=$$< TILE_ECO_OUTPUT=$$@ TILE_SDC=$(TILE_SDC) TILE_ECO_DIR=$(TILE_ECO) \
 	  TILE_ECO_HOLD_MARGIN=$(TILE_ECO_HOLD_MARGIN) TILE_ECO_SETUP_MARGIN=$(TILE_ECO_SETUP_MARGIN_$(call tile_eco_corner,$(1))) \
 	  TILE_ECO_DELAY_CELL=$(TILE_ECO_DELAY_CELL) TILE_ECO_CARRY="$(TILE_ECO_CARRY_$(call tile_eco_corner,$(1)))" \
@@ -186,8 +201,15 @@ $(TILE_ECO_VIEWS)/tdr_tile.lef: $(TILE_ECO)/tdr_tile.odb $(TILE_ECO)/rcx/tdr_til
 	for corner in $(TILE_CORNERS); do test -s $(TILE_ECO_VIEWS)/tdr_tile_$$corner.lib && test -s $(TILE_ECO_VIEWS)/tdr_tile_$$corner.spef || exit 1; done
 
 # Timing after the repair, on the new extraction; it fails where setup or hold is missed at any corner
-$(TILE_ECO_VIEWS)/timing.log: $(TILE_ECO_VIEWS)/tdr_tile.lef flow/tile/timing_final.tcl
-	$(foreach corner,$(TILE_CORNERS),TILE_ODB=$(TILE_ECO)/tdr_tile.odb TILE_CORNER=$(corner) TILE_CORNER_LIBS="$(TILE_CORNER_LIBS_$(corner))" \
+TILE_FINAL_REFERENCE := $(TILE_ECO)/reference_final
+$(TILE_FINAL_REFERENCE)/passed: $(TILE_ECO)/tdr_tile.odb $(TILE_ECO)/rcx/tdr_tile.spef flow/common/port_reference.tcl $(TILE_SDC)
+	mkdir -p $(@D)
+	$(call tile_port_reference,$(TILE_ECO)/tdr_tile.def,$(TILE_ECO)/rcx/tdr_tile.spef,$(@D))
+	touch $@
+
+$(TILE_ECO_VIEWS)/timing.log: $(TILE_ECO_VIEWS)/tdr_tile.lef flow/tile/timing_final.tcl $(TILE_FINAL_REFERENCE)/passed
+	$(foreach corner,$(TILE_CORNERS),TILE_PORT_REFERENCE='$(shell cat $(TILE_FINAL_REFERENCE)/$(corner).txt 2>/dev/null)' \
+	  TILE_ODB=$(TILE_ECO)/tdr_tile.odb TILE_CORNER=$(corner) TILE_CORNER_LIBS="$(TILE_CORNER_LIBS_$(corner))" \
 	  TILE_SDC=$(TILE_SDC) TILE_SPEF=$(TILE_ECO_VIEWS)/tdr_tile_$(corner).spef TILE_REPORT=$(TILE_ECO_VIEWS)/timing_$(corner).rpt \
 	  $(call layout_script,flow/tile/timing_final.tcl,$(TILE_ECO_VIEWS)/timing_$(corner).log,$(TILE_ECO_THREADS)) &&) true
 	grep -h '^Corner' $(foreach corner,$(TILE_CORNERS),$(TILE_ECO_VIEWS)/timing_$(corner).log) > $@.new
