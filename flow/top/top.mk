@@ -84,7 +84,7 @@ $(TOP_RESULTS)/5_5_trim.odb: $(TOP_RESULTS)/5_4_reroute.odb $(TOP_RESULTS)/5_4_r
 	$(call top_layout,trim.tcl,5_5_trim)
 
 # Final DEF, extracted timing, and the GDS with the tiles' own layout merged in
-top-final: $(TOP_FINAL_GDS) $(TOP_SCAN_ENABLE)/passed
+top-final: $(TOP_FINAL_GDS)
 $(TOP_FINAL_DEF): $(TOP_RESULTS)/5_5_trim.odb flow/top/final.tcl flow/top/report.tcl
 	$(call top_layout,final.tcl,6_final)
 $(TOP_FINAL_GDS): $(TOP_FINAL_DEF) $(TOP_TILE_GDS) flow/top/merge_gds.py
@@ -98,6 +98,7 @@ TOP_SCAN_ENABLE := $(TOP_BUILD)/scan_enable
 TOP_CORNER_NAME_slow := SLOW
 TOP_CORNER_NAME_fast := FAST
 top-scan-enable: $(TOP_SCAN_ENABLE)/passed
+top-final: $(TOP_SCAN_ENABLE)/passed
 $(TOP_SCAN_ENABLE)/passed: $(TOP_FINAL_DEF) flow/common/scan_enable.tcl $(TOP_SHIFT_SDC)
 	mkdir -p $(@D)
 	$(foreach corner,slow fast,SCAN_ENABLE_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_LVT_CELL_LEF) $(TOP_SLVT_CELL_LEF) $(TOP_TILE_LEF)" \
