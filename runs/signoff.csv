@@ -9,18 +9,18 @@ tdr_tile,bench_workload_from_ns,211.36
 tdr_tile,bench_workload_to_ns,1100.36
 tdr_tile,bench_write_gbps,288
 tdr_tile,bench_write_latency_cycles,5
-tdr_tile,cell_area_um2,11261.2
+tdr_tile,cell_area_um2,11225.4
 tdr_tile,core_area_um2,19414.9
 tdr_tile,die_area_um2,20038.7
 tdr_tile,excepted_endpoints,0
-tdr_tile,exceptions,2
-tdr_tile,hold_slack_ns,0.001534
+tdr_tile,exceptions,1
+tdr_tile,hold_slack_ns,0.001907
 tdr_tile,period_ns,0.889
-tdr_tile,power_mw,40.1203
-tdr_tile,setup_slack_ns,0.001941
-tdr_tile,synth_cells,58992
-tdr_tile,timed_endpoints,66300
-tdr_tile,wire_length_um,549504
+tdr_tile,power_mw,39.6596
+tdr_tile,setup_slack_ns,0.003078
+tdr_tile,synth_cells,59055
+tdr_tile,timed_endpoints,82320
+tdr_tile,wire_length_um,550487
 tdr_top,bench_axi_access_cycles_max,52
 tdr_top,bench_cycles,1251
 tdr_top,bench_random_read_gbps,140.6
