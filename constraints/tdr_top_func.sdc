@@ -48,6 +48,13 @@ set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The router's timer computes the mean a little apart from sign-off's and can take another register
+# beside it, up to 10 ps from sign-off's in its late arrival, so the layout flow names the register
+# that sign-off takes, where it knows it.
+if {[info exists ::env(TOP_PORT_REFERENCE)] && $::env(TOP_PORT_REFERENCE) ne "" && ![info exists ::env(SIGNOFF_MODE)]} {
+    set outside [list -clock clk -reference_pin [get_pins $::env(TOP_PORT_REFERENCE)]]
+}
+
 # PHY ports
 set phy_inputs [get_ports -filter "direction == input" phy_*]
 set phy_outputs [get_ports -filter "direction == output" phy_*]

@@ -59,10 +59,27 @@ $(TOP_RESULTS)/5_2_eco_rcx.spef: $(TOP_RESULTS)/5_2_eco.odb flow/common/extract.
 $(TOP_RESULTS)/5_4_reroute_rcx.spef: $(TOP_RESULTS)/5_4_reroute.odb flow/common/extract.tcl
 	$(call top_extract,5_4_reroute)
 
+# The register that sign-off takes as the mean clock arrival at the slow corner, where the port paths
+# bind, read from the routed top as sign-off reads it. The stages on the routed wires time the ports
+# from it, since the router's own timer may take another register beside the mean.
+TOP_PORT_REFERENCE_DIR := $(TOP_RESULTS)/port_reference
+$(TOP_PORT_REFERENCE_DIR)/slow.txt: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_rcx.spef flow/common/port_reference.tcl \
+    $(TOP_SDC)
+	mkdir -p $(@D)
+	PORT_REFERENCE_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_LVT_CELL_LEF) $(TOP_SLVT_CELL_LEF) $(TOP_TILE_LEF)" \
+	  PORT_REFERENCE_LIBS="$(TOP_SLOW_LIBS) $(TOP_LVT_SLOW_LIBS) $(TOP_SLVT_SLOW_LIBS) $(TOP_TILE_SLOW_LIB)" \
+	  PORT_REFERENCE_DEF=$(TOP_RESULTS)/5_route.def PORT_REFERENCE_SPEF=$(TOP_RESULTS)/5_route_rcx.spef \
+	  PORT_REFERENCE_SDC=$(TOP_SDC) PORT_REFERENCE_MODE=func PORT_REFERENCE_CLOCK=clk PORT_REFERENCE_CORNER=slow \
+	  PORT_REFERENCE_FILE=$@ openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/common/port_reference.tcl \
+	  > $(@D)/slow.log 2>&1 || { tail -5 $(@D)/slow.log; exit 1; }
+TOP_ROUTED_STAGES = $(TOP_RESULTS)/5_2_eco.odb $(TOP_RESULTS)/5_3_trim.odb $(TOP_RESULTS)/5_4_reroute.odb \
+    $(TOP_RESULTS)/5_5_trim.odb $(TOP_FINAL_DEF)
+$(TOP_ROUTED_STAGES): private export TOP_PORT_REFERENCE = $(shell cat $(TOP_PORT_REFERENCE_DIR)/slow.txt)
+
 # ECO on the routed database: the last setup, hold and slew misses on extracted wires
 top-eco: $(TOP_RESULTS)/5_2_eco.odb
 $(TOP_RESULTS)/5_2_eco.odb: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_rcx.spef flow/top/eco.tcl \
-    flow/top/eco_levels.tcl flow/top/tile_clock.tcl
+    flow/top/eco_levels.tcl flow/top/tile_clock.tcl $(TOP_PORT_REFERENCE_DIR)/slow.txt
 	$(call top_layout,eco.tcl,5_2_eco)
 
 # Trim on the ECO's wires: thresholds of the tiles' own clock buffers; the worst stretches on the
