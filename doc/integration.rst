@@ -69,8 +69,9 @@ missing or empty file, a warning while linking or reading the SDC or SPEF, an
 instance without a timing view and a loaded net without parasitics. Slack is
 printed and not judged. Note that in OpenSTA the kit's clock gate passes no
 edge while its test enable is held high, so in ``shift`` the registers behind
-the clock gates are not timed correctly with the kit's own Liberty (run
-handoff-1, ``runs/handoff.rst``).
+the divider's clock gate, whose test enable ``test_mode`` holds high, are not
+timed correctly with the kit's own Liberty (run handoff-1,
+``runs/handoff.rst``).
 
 Placement and pins
 ------------------
