@@ -175,6 +175,9 @@ export TOP_ECO_CLOCK_CELLS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t
 # Threshold choices for a tile's own clock buffers that the trim times in full (trim.tcl), of those
 # whose single changes add up nearest the level it aims at
 export TOP_TRIM_CANDIDATES = 8
+# A tile's port paths are trimmed to this much setup at SS, since the trim's reading of its inputs
+# came 0.9 ps more hopeful than sign-off's on tile 6 of the repaired tile's top
+export TOP_TRIM_SETUP_MARGIN_PS = 2
 # A chain stretch on a path that still misses is routed again above this slew at its far end, against
 # about 120 ps at the end of a straight 120 um on M7
 export TOP_TRIM_REROUTE_SLEW_PS = 200

@@ -1,8 +1,9 @@
 # tdr_top tile clock trim on the ECO's routed database
 #
-# A tile whose port paths still miss setup at the slow corner, or miss TOP_ECO_HOLD_MARGIN of hold at
-# the fast corner in either mode, gets the threshold (R, L or SL) for each clock buffer that serves it
-# alone that gives the best of its worst input and output setup slack and its hold over the margin,
+# A tile whose port paths still miss TOP_TRIM_SETUP_MARGIN_PS of setup at the slow corner, or miss
+# TOP_ECO_HOLD_MARGIN of hold at the fast corner in either mode, gets the threshold (R, L or SL) for
+# each clock buffer that serves it alone that gives the best of its worst input and output setup
+# slack and its hold, each over its margin,
 # read on OpenROAD's extraction of the routed wires as sign-off reads them (the common clock path's
 # credit taken off the hold of port paths), with the clock levels kept within TOP_ECO_CLOCK_SPREAD_PS
 # of one another.
@@ -29,6 +30,7 @@ eco_summary "before the clock trim"
 set spread [reference_spread]
 set spread_limit $::env(TOP_ECO_CLOCK_SPREAD_PS)
 set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+set setup_margin $::env(TOP_TRIM_SETUP_MARGIN_PS)
 
 # The clock buffers that serve a tile alone, nearest its clock pin first: the tree's own and the delay
 # buffers, back from the pin while each drives nothing else. Their thresholds change the tile's clock
@@ -100,9 +102,9 @@ proc choices {buffers deltas} {
     return $all
 }
 
-# A tile is trimmed where its port paths miss setup, where its hold is under the margin, or where it
-# stands latest or earliest while the levels spread over the limit; a second round takes up the tiles
-# that the spread of the others held back in the first. It aims at the level that balances its input
+# A tile is trimmed where its port paths miss the setup margin, where its hold is under its margin, or
+# where it stands latest or earliest while the levels spread over the limit; a second round takes up
+# the tiles that the spread of the others held back in the first. It aims at the level that balances its input
 # and output slack (earlier where hold is short), within the spread limit of the other levels, and
 # the choices whose added single changes come nearest that are timed in full.
 set swapped 0
@@ -115,7 +117,7 @@ foreach round {1 2} {
         set extreme [expr {[level_spread $levels] > $spread_limit && [dict get $levels $tile] in \
             [list [lowest_level $levels] [tcl::mathfunc::max {*}[dict values $levels]]]}]
         set hold [tile_hold $tile]
-        if {min($in_slack, $out_slack) >= 0 && !$extreme && $hold >= $hold_margin} continue
+        if {min($in_slack, $out_slack) >= $setup_margin && !$extreme && $hold >= $hold_margin} continue
         set buffers [private_buffers $tile]
         set start [lmap buffer $buffers { [[lindex $buffer 0] getMaster] getName }]
         set base [tile_level $tile]
@@ -154,7 +156,8 @@ foreach round {1 2} {
             lassign [tile_slacks $tile $spread] in_slack out_slack
             set levels [eco_levels]
             set hold [tile_hold $tile]
-            set worst [expr {min($in_slack, $out_slack, $hold - $hold_margin)}]
+            set worst [expr {min($in_slack - $setup_margin, $out_slack - $setup_margin,
+                $hold - $hold_margin)}]
             set fits [expr {[level_spread $levels] <= $spread_limit}]
             puts [format "trim: %s %s: inputs %.1f outputs %.1f ps, level %.1f ps, spread %.1f ps,\
                 hold %.1f ps%s" $tile [join $cells " "] $in_slack $out_slack [dict get $levels $tile] \
@@ -195,10 +198,10 @@ set reroute_margin $::env(TOP_TRIM_REROUTE_MARGIN_PS)
 set reroute {}
 set respace {}
 
-# Repeaters of a chain on a missing path, spaced evenly between its fixed ends. Each keeps its x and
-# moves along the spine, to where its share of the chain's length ends; reroute.tcl places and routes
-# them. At fixed spacing the last stretch to a tile pin can be half as long as the others, and the
-# wire's delay grows with the square of a stretch.
+# Repeaters of a chain on a path under the setup margin, spaced evenly between its fixed ends. Each
+# keeps its x and moves along the spine, to where its share of the chain's length ends; reroute.tcl
+# places and routes them. At fixed spacing the last stretch to a tile pin can be half as long as the
+# others, and the wire's delay grows with the square of a stretch.
 proc respace_chain {pins} {
     upvar respace respace
     set repeaters {}
@@ -260,7 +263,7 @@ if {$::env(TOP_TRIM_REROUTE)} {
             set slack [expr {$slack + $spread - [sta::time_sta_ui [$path_end crpr]]}]
         }
         if {$slack >= $reroute_margin} continue
-        if {$slack < 0} {
+        if {$slack < $setup_margin} {
             respace_chain [[$path_end path] pins]
         }
         foreach pin [[$path_end path] pins] {
