@@ -40,10 +40,13 @@ clean:
 
 help:
 	@echo "make ci                  landing checks: sign-off's function checks at both levels, the tile's flow to"
-	@echo "                         placement with equivalence and early sign-off, the top's synthesis, reset check"
+	@echo "                         placement with equivalence and early sign-off, the top's synthesis, reset check,"
+	@echo "                         tile bench"
+	@echo "make sim-tile            tile bench: monitors and framing around a flush, ring port in reset"
 	@echo "make model               ordering models of both directions"
-	@echo "make tile-eco            tile: synthesis, layout, hold ECO, GDS and views (build/tile/eco)"
-	@echo "make top-final           top on the tile's views: layout, ECO, trims, rerouted stretches, final DEF and GDS"
+	@echo "make tile-eco            tile: synthesis, layout, hold ECO, GDS and views (build/tile/eco), scan_en in shift"
+	@echo "make top-final           top on the tile's views: layout, ECO, trims, rerouted stretches, final DEF and GDS,"
+	@echo "                         scan_en in shift"
 	@echo "make signoff             every level from synthesis, the sign-off command at both levels with --record,"
 	@echo "                         then the project's checks (make check-scripts); fails if any step did"
 	@echo "make check-scripts       SLVT share, combined drop, clock levels, flat timing, scan shift, reset check"
