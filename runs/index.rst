@@ -822,3 +822,91 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - -
      - -
      - ``flat_timing.rst``
+   * - signoff-5
+     - tile
+     - 764a51e
+     - whole sign-off run, repaired RTL (FAIL ir: VSS 0.403%)
+     - +9.1
+     - 0
+     - +2.0
+     - -
+     - 0
+     - 11,295
+     - ``tile_repair.rst``
+   * - signoff-6
+     - tile
+     - 79aa36a
+     - whole sign-off run, M5 straps at 4.32 um (FAIL slack)
+     - -6.0
+     - -134.4
+     - +2.8
+     - -
+     - 0
+     - 11,251
+     - ``tile_repair.rst``
+   * - signoff-7
+     - tile
+     - 557db77
+     - whole sign-off run with ``--record``, ports timed from sign-off's register (PASS)
+     - +3.1
+     - 0
+     - +1.9
+     - -
+     - 0
+     - 11,225
+     - ``tile_repair.rst``
+   * - top-48
+     - top
+     - 764a51e
+     - on signoff-5's tile; ECO's detailed route left 1,292 violations, stopped
+     - -
+     - -
+     - -
+     - 0
+     - 1,292
+     - -
+     - ``top_closure_7.rst``
+   * - top-49
+     - top
+     - 79aa36a
+     - on signoff-6's tile; stopped in the ECO when the tile was replaced
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``top_closure_7.rst``
+   * - top-50
+     - top
+     - 8eee8e1
+     - on signoff-7's tile; ``--only slack``
+     - -4.8
+     - -13.4
+     - +7.8
+     - 0
+     - 0
+     - -
+     - ``top_closure_7.rst``
+   * - top-51
+     - top
+     - 7afa53f
+     - ports timed from sign-off's register; ``--only slack``
+     - -0.5
+     - -0.5
+     - +6.5
+     - 0
+     - 0
+     - -
+     - ``top_closure_7.rst``
+   * - top-52
+     - top
+     - 6248efd
+     - trims to 2 ps of setup; ``--only slack``
+     - +3.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - -
+     - ``top_closure_7.rst``
