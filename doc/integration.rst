@@ -211,16 +211,16 @@ may change it between the last shift and the capture edge in any cycle of
 ============  ======  ==========  =============  ==============
 level         chains  flip-flops  longest chain  shortest chain
 ============  ======  ==========  =============  ==============
-``tdr_tile``  16      15,854      991            990
-``tdr_top``   36      136,065     3,964          2,308
+``tdr_tile``  16      15,863      992            991
+``tdr_top``   36      136,137     3,968          2,308
 ============  ======  ==========  =============  ==============
 
-The top's chains 0 to 31 hold 3,960 to 3,964 flip-flops each, and chains 32
-to 35 hold 2,308 or 2,309. One load of the longest chain takes 3,964 cycles,
-39.6 us at 100 MHz. The scan flip-flops pass on their inverted output, so a
+The top's chains 0 to 31 hold 3,964 to 3,968 flip-flops each, and chains 32
+to 35 hold 2,308 or 2,309. One load of the longest chain takes 3,968 cycles,
+39.7 us at 100 MHz. The scan flip-flops pass on their inverted output, so a
 chain of odd length returns its data inverted, which at the top is chain 35
 alone. Measured by ``make check-scan-shift``, which shifts a random pattern
-through every chain of the routed netlists of top-47 and signoff-3 and finds
+through every chain of the routed netlists of top-52 and signoff-7 and finds
 it at the far end (PASS at both levels).
 
 Port timing

@@ -378,6 +378,16 @@ edge). That window is now one module, ``tdr_check_window``, which each of
 the six instantiates inside its simulation-only guard. Synthesis reads no
 instance of it and gives both netlists byte for byte as before.
 
+A second change repairs two faults of the tile that its bench found
+(``make sim-tile``). The spare-TSV monitors and the up framing check read
+each beat in the cycle after the TSV port takes it, from R1's copy of the
+taken beat. They had read the beats that moved on to R2, and so missed up to
+two beats an array that a flush dropped in R1. ``cfg_out_valid`` is gated by
+a register of ``rst_n`` of its own, as the other valid and ready outputs are,
+because it had stayed high in the first cycle of the tile's reset. The tile's
+RTL gained 33 registers, and both levels were laid out again
+(``runs/tile_repair.rst``).
+
 Tile placement and pins
 ~~~~~~~~~~~~~~~~~~~~~~~
 
