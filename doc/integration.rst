@@ -79,8 +79,8 @@ Placement and pins
 The block is designed unrotated, and its power grid assumes the bump array at
 a fixed offset from the die's corner (see Power landing). Coordinates are in
 um from the south-west corner of each level's die, its origin in the DEF and
-LEF. The figures in this section are read from the final DEF of run top-47
-(top) and of run signoff-3 (tile) by ``make report-pins``.
+LEF. The figures in this section are read from the final DEF of run top-52
+(top) and of run signoff-7 (tile) by ``make report-pins``.
 
 ==============  ===================  ==============================================
 level           die (um)             core (rows)
@@ -108,8 +108,8 @@ TSV, tiles 0 and 1                      south  M3, M5, M7  1,456  121.977 to 156
 PHY, tiles 4 and 5                      south  M3, M5, M7  2,656  156.816 to 219.933         as above
 TSV, tiles 2 and 3                      north  M3, M5, M7  1,456  121.977 to 156.717         as above
 PHY, tiles 6 and 7                      north  M3, M5, M7  2,656  155.792 to 219.933         as above
-``tbus_in``                             south  M5          576    34.188 to 307.596          0.192
-``tbus_out``                            north  M5          576    34.188 to 307.596          0.192
+``tbus_in``                             south  M5          576    33.516 to 308.652          0.192
+``tbus_out``                            north  M5          576    33.516 to 308.652          0.192
 AXI4-Lite                               south  M3          114    152.757 to 158.625         0.036
 ``axi_aresetn``, ``rst_n``              south  M3          2      153.549, 158.769
 ``clk``, ``clk_axi_out``, ``scan_clk``  south  M3          3      158.697, 158.733, 158.841
@@ -126,25 +126,29 @@ tiles' own x positions. Bit ``k`` of ``tbus_out`` leaves on the north edge
 at exactly the x where bit ``k`` of ``tbus_in`` enters on the south edge.
 Both are on M5, with their centres 0.042 um inside the die. Within each run
 below the bits step east by 0.192 um, so bit 20, for example, is at
-37.980 + 3 × 0.192 = 38.556. In the tile's own coordinates the same bit is
-at x − 9.024 (west column) or x − 220.992 (east column), from 25.164 to
-86.604.
+36.924 + 5 × 0.192 = 37.884. In the tile's own coordinates the same bit is
+at x − 9.024 (west column) or x − 220.992 (east column), from 24.492 to
+87.660.
 
 ===========  ===================  ===========  ===================
 west column  x                    east column  x
 ===========  ===================  ===========  ===================
-0 to 16      34.188 to 37.260     288 to 304   246.156 to 249.228
-17 to 41     37.980 to 42.588     305 to 329   249.948 to 254.556
-42 to 66     43.308 to 47.916     330 to 354   255.276 to 259.884
-67 to 92     48.636 to 53.436     355 to 380   260.604 to 265.404
-93 to 117    54.156 to 58.764     381 to 405   266.124 to 270.732
-118 to 143   59.484 to 64.284     406 to 431   271.452 to 276.252
-144 to 165   65.532 to 69.564     432 to 453   277.500 to 281.532
-166 to 191   70.284 to 75.084     454 to 479   282.252 to 287.052
-192 to 216   75.804 to 80.412     480 to 504   287.772 to 292.380
-217 to 241   81.132 to 85.740     505 to 529   293.100 to 297.708
-242 to 267   86.460 to 91.260     530 to 555   298.428 to 303.228
-268 to 287   91.980 to 95.628     556 to 575   303.948 to 307.596
+0 to 14      33.516 to 36.204     288 to 302   245.484 to 248.172
+15 to 33     36.924 to 40.380     303 to 321   248.892 to 252.348
+34 to 53     41.100 to 44.748     322 to 341   253.068 to 256.716
+54 to 73     45.468 to 49.116     342 to 361   257.436 to 261.084
+74 to 93     49.836 to 53.484     362 to 381   261.804 to 265.452
+94 to 112    54.204 to 57.660     382 to 400   266.172 to 269.628
+113 to 132   58.380 to 62.028     401 to 420   270.348 to 273.996
+133 to 143   62.748 to 64.668     421 to 431   274.716 to 276.636
+144 to 148   65.532 to 66.300     432 to 436   277.500 to 278.268
+149 to 168   67.020 to 70.668     437 to 456   278.988 to 282.636
+169 to 188   71.388 to 75.036     457 to 476   283.356 to 287.004
+189 to 208   75.756 to 79.404     477 to 496   287.724 to 291.372
+209 to 227   80.124 to 83.580     497 to 515   292.092 to 295.548
+228 to 247   84.300 to 87.948     516 to 535   296.268 to 299.916
+248 to 267   88.668 to 92.316     536 to 555   300.636 to 304.284
+268 to 287   93.036 to 96.684     556 to 575   305.004 to 308.652
 ===========  ===================  ===========  ===================
 
 Clocks and modes
@@ -182,15 +186,15 @@ registers is the top's arrival at the tile's ``clk`` pin plus the tile's own
 tree, which its Liberty gives (``min_clock_tree_path`` and
 ``max_clock_tree_path``) at the slew that reaches the pin. The spine's
 registers are all 9,239 of its own, those behind the divider's gate
-included. Measured by ``make report-insertion-delay`` on top-47's layout
-and parasitics, with the tile views of signoff-3.
+included. Measured by ``make report-insertion-delay`` on top-52's layout
+and parasitics, with the tile views of signoff-7.
 
 ======  =================  ================  =================  ===============
 corner  tiles' clock pins  tiles' registers  spine's registers  ``clk_axi_out``
 ======  =================  ================  =================  ===============
-SS      558.3 to 605.0     806.9 to 897.6    723.9 to 934.5     874.7 to 899.1
-TT      427.5 to 466.4     611.5 to 684.5    559.7 to 705.5     663.2 to 680.8
-FF      351.7 to 385.2     499.2 to 561.9    464.3 to 576.4     541.7 to 555.3
+SS      544.4 to 590.6     800.0 to 891.3    696.2 to 930.8     826.4 to 850.3
+TT      415.4 to 448.8     607.4 to 677.9    534.2 to 704.9     622.1 to 639.0
+FF      341.4 to 368.2     495.2 to 555.9    441.1 to 574.7     505.6 to 518.3
 ======  =================  ================  =================  ===============
 
 The corners are SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C).
