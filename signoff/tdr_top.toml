@@ -53,6 +53,12 @@ from = ["rst_n", "axi_aresetn"]
 modes = ["func"]
 reason = "both resets are asynchronous pins, each synchronized in its own clock before use"
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_aresetn"]
+modes = ["shift"]
+reason = "the same synchronizers, clocked by scan_clk in this mode, whose outputs test_mode holds inactive"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
