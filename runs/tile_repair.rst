@@ -85,7 +85,8 @@ worst drop fell to 2.70 mV (VDD) and 2.67 mV (VSS).
 Port reference (557db77). signoff-6 read ``fail setup/func/SS: -0.005987 ns, phy_wr_valid[4] to
 g_wr[4].u_wr_port.u_w1.skid_select$_DFF_P_/D; 74 of 31795 endpoints miss``, where the flow had read
 +2.4 ps. The port budgets count from the register nearest the mean clock arrival, which sign-off's
-helper finds in OpenROAD and the router's timer through the helper's other branch. Both timers
+SDC procedure ``at_mean_arrival`` finds in OpenROAD, and in the router's timer through another branch
+of the same procedure. Both timers
 give each register the same early and late arrival to 0.1 ps, but the two branches took registers
 9 ps apart in late arrival at SS (``g_wr[5]`` W1 ``main_data[45]`` at 299.0 ps and ``u_ctrl``
 ``shift[100]``, behind a clock gate, at 290.0 ps). The two registers that the OpenROAD branch

@@ -54,7 +54,7 @@ ECO of top-49 and top-50 to 52 routed with none left.
 
 top-50. Sign-off read ``fail setup/func/SS: -0.004788 ns, phy_wr_data[3173] to
 u_tile6/phy_wr_data[101]; 10 of 29857 endpoints miss, by 0.01343 ns in all``. The top's port
-budgets count from the register that the helper takes as the mean clock arrival, and the router's
+budgets count from the register that ``at_mean_arrival`` takes as the mean clock arrival, and the router's
 timer takes another one than sign-off's OpenROAD does, as at the tile. The routed stages (ECO, trims,
 reroute, final) now read sign-off's register at SS from the routed top (``flow/common/
 port_reference.tcl``, ``TOP_PORT_REFERENCE``; ``u_counter_totals.gen_tile[2].gen_counter[5]``

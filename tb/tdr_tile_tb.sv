@@ -431,7 +431,7 @@ module tdr_tile_tb;
       fail(what, $sformatf("register 0x%03x reads 0x%08x, expected 0x%08x", index, value, expected));
   endtask
 
-  // Flush helpers
+  // Flush tasks
 
   // Waits until no far-side beat is offered, or no beat has been taken for a while
   task automatic wait_port_quiet();

@@ -1,5 +1,5 @@
-# The register that sign-off's helper takes as the clock's mean arrival, at one corner, as sign-off
-# reads the layout: in OpenROAD, with the helper loaded ahead of the constraints
+# The register that sign-off's at_mean_arrival takes as the clock's mean arrival, at one corner, as
+# sign-off reads the layout: in OpenROAD, with sign-off's SDC procedures loaded ahead of the constraints
 
 foreach lef $::env(PORT_REFERENCE_LEFS) {
     read_lef $lef
