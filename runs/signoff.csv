@@ -27,19 +27,21 @@ tdr_top,bench_random_read_gbps,140.6
 tdr_top,bench_random_write_gbps,157.5
 tdr_top,bench_read_gbps,288
 tdr_top,bench_read_latency_cycles,5
+tdr_top,bench_workload_from_ns,211.36
+tdr_top,bench_workload_to_ns,1100.36
 tdr_top,bench_write_gbps,288
 tdr_top,bench_write_latency_cycles,5
-tdr_top,cell_area_um2,14350.2
+tdr_top,cell_area_um2,15112.9
 tdr_top,core_area_um2,269576
 tdr_top,die_area_um2,269671
 tdr_top,excepted_endpoints,268
-tdr_top,exceptions,10
-tdr_top,hold_slack_ns,0.004592
+tdr_top,exceptions,9
+tdr_top,hold_slack_ns,0.006516
 tdr_top,max_delays_ns,0.889
 tdr_top,multicycles,3
 tdr_top,period_ns,0.889
-tdr_top,power_mw,399.628
-tdr_top,setup_slack_ns,0.000127
+tdr_top,power_mw,409.263
+tdr_top,setup_slack_ns,0.003023
 tdr_top,synth_cells,15308
-tdr_top,timed_endpoints,77338
-tdr_top,wire_length_um,2.4422e+06
+tdr_top,timed_endpoints,86843
+tdr_top,wire_length_um,2.47752e+06
