@@ -257,12 +257,14 @@ workload run measures its throughput, at TT.
 ============  ==========  =========  ===================================
 level         power (mW)  layout     run
 ============  ==========  =========  ===================================
-``tdr_tile``  40.12       signoff-3  signoff-4, the tile's sign-off run
-``tdr_top``   pending     top-47     top-47, the top's sign-off run
+``tdr_tile``  39.66       signoff-7  signoff-7, the tile's sign-off run
+``tdr_top``   409.26      top-52     top-52, the top's sign-off run
 ============  ==========  =========  ===================================
 
 The top's figure counts its eight tiles at the tile's own figure. On top-46's
-layout the router drew 406.9 mW (run ir-2). The static drop for every tile
+layout the router drew 406.9 mW (run ir-2). On top-52 the combined drop of
+both levels is 2.34% at 1.25 times the workload's power (VDD at tile 7, ``make
+check-ir-combined``). The static drop for every tile
 and rail on that layout, the top's and the tile's part and their sum at 1.25
 times that power against the specification's 3%, is in the run record
 ``runs/ir_handoff.rst``, with the bump plan and a drop map. If the chip

@@ -910,3 +910,25 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - 0
      - -
      - ``top_closure_7.rst``
+   * - top-52
+     - top
+     - e6e8909
+     - whole sign-off run with ``--record`` (PASS, 29 checks)
+     - +3.0
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 15,113
+     - ``top_closure_7.rst``
+   * - flat-3
+     - both
+     - e6e8909, top-52's slack run and signoff-7
+     - flat timing, func and shift at SS and FF (PASS)
+     - +3.4
+     - 0
+     - +2.8
+     - -
+     - -
+     - -
+     - ``top_closure_7.rst``

@@ -98,6 +98,39 @@ outputs to the top's PHY ports (``phy_rd_data[2867]`` worst), which sign-off's e
 met. The stages before it time on OpenROAD's extraction, as sign-off does; the gap in the final
 report was not looked into.
 
+Whole sign-off run (``signoff run signoff/tdr_top.toml -j 4 --record`` at commit e6e8909, 2 hours
+32 minutes, drc ending last):
+
+.. code-block:: text
+
+   PASS  crossings    6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   SIGNOFF PASS tdr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: power_mw=409.26 setup_slack_ns=0.003023 hold_slack_ns=0.006516 timed_endpoints=86843
+            exceptions=9 excepted_endpoints=268 wire_length_um=2.4775e+06
+
+A first whole run of top-52 was stopped after its crossings check read ``fail unlisted/shift: 3
+crossings with no [[crossing]] entry: axi_aresetn (asynchronous) to
+u_reset_pipeline.u_axi_sync.first_stage (scan_clk), rst_n (asynchronous) to
+u_reset_pipeline.u_core_sync.first_stage (scan_clk)``. With ``scan_en`` timed in mode ``shift`` the
+check now finds the reset pins' paths into their synchronizers there too, and the top's sign-off
+configuration lists them for that mode as it did for ``func``.
+
+The top alone read a static drop of 1.48% (VDD) and 1.70% (VSS) at the workload, with each tile drawn
+at signoff-7's 39.66 mW. ``make check-ir-combined`` on the two whole runs: ``PASS combined static
+drop: worst 2.34% of 0.7 V (VDD at u_tile7) at 1.25 times the workload's power, limit 3%``.
+
+Flat timing (run flat-3, ``make check-flat-timing TOP_RUN=build/so_slack3``, on top-52's slack-run
+files and signoff-7's tile): PASS in all four runs, func SS setup +3.4 ps and hold +7.6 ps, func FF
+hold +2.8 ps, shift SS setup +820.4 ps and hold +7.6 ps, shift FF hold +2.8 ps. The least slack of a
+hop between tiles is 6.9 ps of setup (tile 5 to tile 6) and 62.2 ps of hold (tile 2 to tile 3).
+Scan shift (``make check-scan-shift``) passed on both levels' routed netlists, and the four-state
+reset check (``make xcheck``) passed.
+
 .. image:: pictures/top_52.png
    :width: 200
    :alt: routed top-52, the spine's blocks and port buffers coloured
