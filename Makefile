@@ -12,6 +12,7 @@ ci:
 -include tools/tools.mk
 -include tb/tb.mk
 -include model/model.mk
+-include flow/common/common.mk
 -include flow/tile/tile.mk
 -include flow/top/top.mk
 -include scripts/scripts.mk

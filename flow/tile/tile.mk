@@ -102,11 +102,8 @@ TILE_CORNER_LIBS_fast = $(subst _SS_,_FF_,$(TILE_LIBS))
 # The register that sign-off takes as the mean clock arrival at each corner of a routed tile, which
 # the router's own timer may not take; the ECO and the final timing time the ports from it
 # $(call tile_port_reference,DEF,SPEF,DIR)
-tile_port_reference = $(foreach corner,$(TILE_CORNERS),PORT_REFERENCE_LEFS="$(TILE_EXTRACT_LEFS)" \
-  PORT_REFERENCE_LIBS="$(TILE_CORNER_LIBS_$(corner))" PORT_REFERENCE_DEF=$(1) PORT_REFERENCE_SPEF=$(2) \
-  PORT_REFERENCE_SDC=$(TILE_SDC) PORT_REFERENCE_MODE=func PORT_REFERENCE_CLOCK=clk PORT_REFERENCE_CORNER=$(corner) \
-  PORT_REFERENCE_FILE=$(3)/$(corner).txt openroad -no_init -no_splash -threads $(TILE_ECO_THREADS) \
-  -exit flow/common/port_reference.tcl > $(3)/$(corner).log 2>&1 || { tail -5 $(3)/$(corner).log; exit 1; } &&) true
+tile_port_reference = $(foreach corner,$(TILE_CORNERS),$(call port_reference,$(TILE_EXTRACT_LEFS), \
+  $(TILE_CORNER_LIBS_$(corner)),$(1),$(2),$(TILE_SDC),$(corner),$(3)/$(corner).txt,$(TILE_ECO_THREADS)) &&) true
 $(TILE_BUILD)/rcx/tdr_tile.spef: $(TILE_RESULTS)/6_final.odb flow/common/extract.tcl
 	mkdir -p $(@D)
 	$(call tile_extract,$(TILE_RESULTS)/6_final.def,$@)
@@ -222,11 +219,8 @@ TILE_SCAN_ENABLE := $(TILE_ECO)/scan_enable
 $(TILE_SCAN_ENABLE)/passed: $(TILE_ECO)/tdr_tile.odb $(TILE_ECO)/rcx/tdr_tile.spef flow/common/scan_enable.tcl \
     constraints/tdr_tile_shift.sdc
 	mkdir -p $(@D)
-	$(foreach corner,slow fast,SCAN_ENABLE_LEFS= SCAN_ENABLE_LIBS="$(TILE_CORNER_LIBS_$(corner))" SCAN_ENABLE_ODB=$< \
-	  SCAN_ENABLE_SDC=constraints/tdr_tile_shift.sdc SCAN_ENABLE_SPEF=$(TILE_ECO)/rcx/tdr_tile.spef \
-	  SCAN_ENABLE_PLATFORM_DIR=$(TILE_PLATFORM_DIR) SCAN_ENABLE_CORNER=$(corner) SCAN_ENABLE_REPORT=$(@D)/shift_$(corner).rpt \
-	  $(call layout_script,flow/common/scan_enable.tcl,$(@D)/shift_$(corner).log,$(TILE_ECO_THREADS)) \
-	  || { tail -3 $(@D)/shift_$(corner).log; exit 1; } &&) true
+	$(foreach corner,slow fast,$(call scan_enable_check,,$(TILE_CORNER_LIBS_$(corner)),$<,$(TILE_ECO)/rcx/tdr_tile.spef,\
+	  constraints/tdr_tile_shift.sdc,$(TILE_PLATFORM_DIR),$(corner),$(@D),$(TILE_ECO_THREADS)) &&) true
 	grep -h '^scan_en in mode shift' $(@D)/shift_slow.log $(@D)/shift_fast.log
 	touch $@
 

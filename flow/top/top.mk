@@ -66,12 +66,9 @@ TOP_PORT_REFERENCE_DIR := $(TOP_RESULTS)/port_reference
 $(TOP_PORT_REFERENCE_DIR)/slow.txt: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_rcx.spef flow/common/port_reference.tcl \
     $(TOP_SDC)
 	mkdir -p $(@D)
-	PORT_REFERENCE_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_LVT_CELL_LEF) $(TOP_SLVT_CELL_LEF) $(TOP_TILE_LEF)" \
-	  PORT_REFERENCE_LIBS="$(TOP_SLOW_LIBS) $(TOP_LVT_SLOW_LIBS) $(TOP_SLVT_SLOW_LIBS) $(TOP_TILE_SLOW_LIB)" \
-	  PORT_REFERENCE_DEF=$(TOP_RESULTS)/5_route.def PORT_REFERENCE_SPEF=$(TOP_RESULTS)/5_route_rcx.spef \
-	  PORT_REFERENCE_SDC=$(TOP_SDC) PORT_REFERENCE_MODE=func PORT_REFERENCE_CLOCK=clk PORT_REFERENCE_CORNER=slow \
-	  PORT_REFERENCE_FILE=$@ openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/common/port_reference.tcl \
-	  > $(@D)/slow.log 2>&1 || { tail -5 $(@D)/slow.log; exit 1; }
+	$(call port_reference,$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_LVT_CELL_LEF) $(TOP_SLVT_CELL_LEF) $(TOP_TILE_LEF),\
+	  $(TOP_SLOW_LIBS) $(TOP_LVT_SLOW_LIBS) $(TOP_SLVT_SLOW_LIBS) $(TOP_TILE_SLOW_LIB),$(TOP_RESULTS)/5_route.def,\
+	  $(TOP_RESULTS)/5_route_rcx.spef,$(TOP_SDC),slow,$@,$(TOP_THREADS))
 TOP_ROUTED_STAGES = $(TOP_RESULTS)/5_2_eco.odb $(TOP_RESULTS)/5_3_trim.odb $(TOP_RESULTS)/5_4_reroute.odb \
     $(TOP_RESULTS)/5_5_trim.odb $(TOP_FINAL_DEF)
 $(TOP_ROUTED_STAGES): private export TOP_PORT_REFERENCE = $(shell cat $(TOP_PORT_REFERENCE_DIR)/slow.txt)
@@ -118,13 +115,10 @@ top-scan-enable: $(TOP_SCAN_ENABLE)/passed
 top-final: $(TOP_SCAN_ENABLE)/passed
 $(TOP_SCAN_ENABLE)/passed: $(TOP_FINAL_DEF) flow/common/scan_enable.tcl $(TOP_SHIFT_SDC)
 	mkdir -p $(@D)
-	$(foreach corner,slow fast,SCAN_ENABLE_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_LVT_CELL_LEF) $(TOP_SLVT_CELL_LEF) $(TOP_TILE_LEF)" \
-	  SCAN_ENABLE_LIBS="$(TOP_$(TOP_CORNER_NAME_$(corner))_LIBS) $(TOP_LVT_$(TOP_CORNER_NAME_$(corner))_LIBS) \
-	  $(TOP_SLVT_$(TOP_CORNER_NAME_$(corner))_LIBS) $(TOP_TILE_$(TOP_CORNER_NAME_$(corner))_LIB)" \
-	  SCAN_ENABLE_ODB=$(TOP_RESULTS)/6_final.odb SCAN_ENABLE_SDC=$(TOP_SHIFT_SDC) SCAN_ENABLE_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  SCAN_ENABLE_PLATFORM_DIR=$(TOP_PLATFORM_DIR) SCAN_ENABLE_CORNER=$(corner) SCAN_ENABLE_REPORT=$(@D)/shift_$(corner).rpt \
-	  $(call layout_script,flow/common/scan_enable.tcl,$(@D)/shift_$(corner).log,$(TOP_THREADS)) \
-	  || { tail -3 $(@D)/shift_$(corner).log; exit 1; } &&) true
+	$(foreach corner,slow fast,$(call scan_enable_check,$(TOP_TECH_LEF) $(TOP_CELL_LEF) $(TOP_LVT_CELL_LEF) \
+	  $(TOP_SLVT_CELL_LEF) $(TOP_TILE_LEF),$(TOP_$(TOP_CORNER_NAME_$(corner))_LIBS) $(TOP_LVT_$(TOP_CORNER_NAME_$(corner))_LIBS) \
+	  $(TOP_SLVT_$(TOP_CORNER_NAME_$(corner))_LIBS) $(TOP_TILE_$(TOP_CORNER_NAME_$(corner))_LIB),$(TOP_RESULTS)/6_final.odb,\
+	  $(TOP_RESULTS)/6_final.spef,$(TOP_SHIFT_SDC),$(TOP_PLATFORM_DIR),$(corner),$(@D),$(TOP_THREADS)) &&) true
 	grep -h '^scan_en in mode shift' $(@D)/shift_slow.log $(@D)/shift_fast.log
 	touch $@
 
