@@ -57,8 +57,10 @@ step top_early make top-ci
 # No control output unknown after each reset, in four states
 step reset_xcheck make xcheck
 
-# Tile bench: spare monitors, framing check and ring port around flush and reset
+# Tile bench: spare monitors, framing check, ring port and FLUSH_COUNT around flush and reset, and
+# its FLUSH_COUNT runs on RTL that must fail them
 step tile_bench make sim-tile
+step tile_bench_bad make sim-tile-bad
 
 # Collect the background checks
 for index in "${!pids[@]}"; do

@@ -41,11 +41,14 @@ xcheck: $(TB_BUILD)/xcheck.f
 xcheck-bad: $(TB_BUILD)/xcheck.f
 	! $(call four_state_sim,$<,tdr_reset_xcheck_tb,+skip_reset)
 
-# Tile bench: spare monitors, up framing check and ring port around flush and reset. The last line of
-# each run, other than the simulator's own lines that begin with '- ', must be BENCH PASS.
+# Tile bench: spare monitors, up framing check, ring port and FLUSH_COUNT around flush and reset, at
+# the least and the largest accepted REMAP_REACH. The last line of each run, other than the
+# simulator's own lines that begin with '- ', must be BENCH PASS.
 TILE_TB_BUILD := $(TB_BUILD)/tile
 TILE_TB_FILES := $(filter rtl/common/% rtl/tile/%,$(TB_RTL)) tb/tdr_tile_tb.sv
-# one run per entry, its plusargs joined by commas; the last starts from random register values
+TILE_TB_REACHES := 4 8
+# one run per entry, its plusargs joined by commas; the entries with +verilator+rand+reset+2 start
+# from random register values
 TILE_TB_RUNS := \
   +test=spare_flush,+seed=1 \
   +test=spare_flush,+seed=2,+spare=random \
@@ -54,21 +57,20 @@ TILE_TB_RUNS := \
   +test=timing,+seed=1 \
   +test=timing,+seed=2,+stall \
   +test=ring_reset,+seed=1 \
-  +test=ring_reset,+seed=2,+verilator+rand+reset+2,+verilator+seed+2
+  +test=ring_reset,+seed=2,+verilator+rand+reset+2,+verilator+seed+2 \
+  +test=flush_reset,+seed=1 \
+  +test=flush_reset,+seed=2,+verilator+rand+reset+2,+verilator+seed+3
 
-.PHONY: sim-tile
+# $(call tile_bench_build,OBJ_DIR,REMAP_REACH,FILES)
+tile_bench_build = verilator --binary --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module tdr_tile_tb \
+  -GREMAP_REACH=$(2) -Mdir $(1) $(TB_CELLS) $(3)
 
-$(TILE_TB_BUILD)/obj/Vtdr_tile_tb: $(TILE_TB_FILES) design.json
-	mkdir -p $(TILE_TB_BUILD)
-	verilator --binary --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module tdr_tile_tb \
-	  -Mdir $(TILE_TB_BUILD)/obj $(TB_CELLS) $(TILE_TB_FILES)
-
-sim-tile: $(TILE_TB_BUILD)/obj/Vtdr_tile_tb
-	@failed=0; \
-	for run in $(TILE_TB_RUNS); do \
+# $(call tile_bench_runs,BINARY,LOG_DIR,RUNS): one line PASS or FAIL a run, and fails if any run fails
+tile_bench_runs = failed=0; \
+	for run in $(3); do \
 	  args=$$(echo $$run | tr ',' ' '); \
-	  log=$(TILE_TB_BUILD)/$$(echo $$run | tr -d '+' | tr ',=' '_-').log; \
-	  $< $$args > $$log 2>&1; \
+	  log=$(2)/$$(echo $$run | tr -d '+' | tr ',=' '_-').log; \
+	  $(1) $$args > $$log 2>&1; \
 	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
 	    echo "PASS  $$args"; \
 	  else \
@@ -78,3 +80,37 @@ sim-tile: $(TILE_TB_BUILD)/obj/Vtdr_tile_tb
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+.PHONY: sim-tile sim-tile-bad $(addprefix sim-tile-reach-,$(TILE_TB_REACHES))
+
+$(TILE_TB_BUILD)/reach-%/obj/Vtdr_tile_tb: $(TILE_TB_FILES) design.json
+	mkdir -p $(TILE_TB_BUILD)/reach-$*
+	$(call tile_bench_build,$(TILE_TB_BUILD)/reach-$*/obj,$*,$(TILE_TB_FILES))
+
+$(addprefix sim-tile-reach-,$(TILE_TB_REACHES)): sim-tile-reach-%: $(TILE_TB_BUILD)/reach-%/obj/Vtdr_tile_tb
+	@echo "REMAP_REACH $*"; $(call tile_bench_runs,$<,$(TILE_TB_BUILD)/reach-$*,$(TILE_TB_RUNS))
+
+# every run at each reach; all reaches run, and the target fails if any run failed
+sim-tile:
+	@failed=0; for reach in $(TILE_TB_REACHES); do \
+	  $(MAKE) --no-print-directory sim-tile-reach-$$reach || failed=1; \
+	done; test $$failed -eq 0
+
+# The FLUSH_COUNT runs on a copy of the RTL whose register of dropped beats is not cleared by the
+# tile's reset must fail: the copy lacks one line, and every run must end other than BENCH PASS.
+TILE_TB_BAD := $(TILE_TB_BUILD)/bad
+TILE_TB_BAD_LINE := dropped_beats <= 8'd0;
+TILE_TB_BAD_FILES := $(patsubst rtl/tile/tdr_tile.sv,$(TILE_TB_BAD)/tdr_tile.sv,$(TILE_TB_FILES))
+
+$(TILE_TB_BAD)/tdr_tile.sv: rtl/tile/tdr_tile.sv tb/tb.mk
+	mkdir -p $(TILE_TB_BAD)
+	test $$(grep -c -F "$(TILE_TB_BAD_LINE)" $<) -eq 1
+	grep -v -F "$(TILE_TB_BAD_LINE)" $< > $@
+
+$(TILE_TB_BAD)/obj/Vtdr_tile_tb: $(TILE_TB_BAD_FILES) design.json
+	$(call tile_bench_build,$(TILE_TB_BAD)/obj,8,$(TILE_TB_BAD_FILES))
+
+sim-tile-bad: $(TILE_TB_BAD)/obj/Vtdr_tile_tb
+	@for run in $(filter +test=flush_reset%,$(TILE_TB_RUNS)); do \
+	  $(call tile_bench_runs,$<,$(TILE_TB_BAD),$$run) && { echo "the run passed on the bad copy"; exit 1; }; \
+	done; echo "every FLUSH_COUNT run failed on the bad copy, as it must"

@@ -1,8 +1,11 @@
 `timescale 1ns/1ps
 
-// Self-checking testbench of one tile: spare monitors, up framing check and ring port around flush and reset
+// Self-checking testbench of one tile: spare monitors, up framing check, ring port and FLUSH_COUNT
+// around flush and reset
 
-module tdr_tile_tb;
+module tdr_tile_tb #(
+  parameter int REMAP_REACH = 4
+);
 
   // ring flit
   localparam bit [1:0] KIND_WRITE = 2'd1;
@@ -81,7 +84,9 @@ module tdr_tile_tb;
   logic [15:0] scan_in;
   wire [15:0] scan_out;
 
-  tdr_tile dut (
+  tdr_tile #(
+    .REMAP_REACH(REMAP_REACH)
+  ) dut (
     .clk(clk),
     .rst_n(rst_n),
     .phy_wr_valid(phy_wr_valid),
@@ -721,6 +726,79 @@ module tdr_tile_tb;
       fail("ERROR", $sformatf("reads 0x%08x after clean traffic", value));
   endtask
 
+  // FLUSH_COUNT across a reset
+  // FLUSH_COUNT resets to 0. It is read after the power-up reset, and after
+  // resets whose rst_n falls 0 to 7 cycles after a flush request enters cfg_in.
+  // That flush takes effect 2 cycles after it enters and its count reaches
+  // FLUSH_COUNT for a read entering 3 cycles later, so the tile's reset
+  // register is set in each cycle from before the flush to after its count.
+  // A flush with no reset first shows that such a flush drops beats.
+
+  // Fills the read paths from all four arrays while the host takes nothing,
+  // then disables the tile and waits for its TSV ports to settle. Returns the
+  // beats taken at the TSV ports, which the tile now holds.
+  task automatic fill_and_disable(output int held);
+    int taken_before;
+    taken_before = total_taken();
+    far_spare = SPARE_RANDOM;
+    host_ready_pct = 0;
+    for (int a = 0; a < ARRAYS; a++)
+      far_generate[a] = 1;
+    repeat (200) tick();
+    for (int a = 0; a < ARRAYS; a++)
+      far_generate[a] = 0;
+    repeat (20) tick();
+    write_register(R_CTRL, 32'h0);
+    wait_port_quiet();
+    held = total_taken() - taken_before;
+  endtask
+
+  task automatic test_flush_reset();
+    int held;
+    int start;
+
+    // first cycle after the power-up reset
+    expect_register(R_FLUSH_COUNT, 32'h0, "FLUSH_COUNT after the power-up reset");
+    repeat (QUIET_CYCLES) tick();
+    expect_register(R_FLUSH_COUNT, 32'h0, "FLUSH_COUNT with no flush since the power-up reset");
+
+    // a flush with no reset
+    fill_and_disable(held);
+    if (held == 0)
+      fail("bench", "the tile took no beat before the flush");
+    write_register(R_CTRL, 32'h2);
+    restart_far_side();
+    repeat (QUIET_CYCLES) tick();
+    $display("INFO a flush with no reset dropped %0d beats taken at the TSV ports", held);
+    expect_register(R_FLUSH_COUNT, 32'(held), "FLUSH_COUNT after a flush with no reset");
+    write_register(R_CTRL, 32'h1);
+
+    for (int offset = 0; offset <= 7; offset++) begin
+      fill_and_disable(held);
+      if (held == 0)
+        fail("bench", $sformatf("offset %0d: the tile took no beat before the flush", offset));
+      start = cycle;
+      ring_send(KIND_WRITE, R_CTRL, 32'h2);
+      while (cycle < start + offset)
+        tick();
+      rst_n = 0;
+      restart_far_side();
+      repeat (RESET_CYCLES) tick();
+      rst_n = 1;
+      tick();
+
+      // first cycle in which the reset register is clear again
+      expect_register(R_FLUSH_COUNT, 32'h0,
+                      $sformatf("FLUSH_COUNT after a reset whose rst_n fell %0d cycles after a flush of %0d beats entered",
+                                offset, held));
+      repeat (QUIET_CYCLES) tick();
+      expect_register(R_FLUSH_COUNT, 32'h0,
+                      $sformatf("FLUSH_COUNT a while after a reset whose rst_n fell %0d cycles after a flush entered",
+                                offset));
+      expect_register(R_CTRL, 32'h1, "CTRL after the reset");
+    end
+  endtask
+
   // Start-up
 
   initial begin
@@ -765,7 +843,7 @@ module tdr_tile_tb;
       void'($urandom(seed));
     if (!$value$plusargs("watchdog=%d", watchdog_cycles))
       watchdog_cycles = 20000;
-    $display("run %s, seed %0d", test_name, seed);
+    $display("run %s, seed %0d, REMAP_REACH %0d", test_name, seed, REMAP_REACH);
 
     // power-up: rst_n low from time 0
     repeat (RESET_CYCLES) tick();
@@ -777,6 +855,7 @@ module tdr_tile_tb;
       "frame_flush": test_frame_flush();
       "timing": test_timing();
       "ring_reset": test_ring_reset();
+      "flush_reset": test_flush_reset();
       default: fail("bench", $sformatf("unknown run %s", test_name));
     endcase
     finish_run();
