@@ -2608,6 +2608,12 @@ module tdr_tb;
     int duration;
     int start;
     power_up();
+    // every tile's FLUSH_COUNT and its total read 0 after the power-up reset, which this run starts
+    // from random register values; the sweep may move a count from one to the other in between
+    for (int k = 0; k < TILES; k++) begin
+      read_expect($sformatf("FLUSH_COUNT tile %0d after the power-up reset", k), tile_addr(k, R_FLUSH_COUNT), 0, OKAY);
+      read_expect($sformatf("TOTAL_FLUSH tile %0d after the power-up reset", k), total_flush_addr(k), 0, OKAY);
+    end
     traffic_random(60, 80);
     start = cycle;
     write_expect("ERROR clear", tile_addr(5, R_ERROR), 32'hFF, OKAY);
