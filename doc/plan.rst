@@ -602,7 +602,8 @@ Verification
 
 One self-checking testbench at the top level checks every beat against the
 reference model at the ports. The tile is tested where it stands, by the
-top's bench. Its runs are:
+top's bench, and also at its own ports by a tile bench (below). The top
+bench's runs are:
 
 ==============  ==================
 run             traffic and checks
@@ -618,8 +619,28 @@ run             traffic and checks
 ``seq_split``   identity steering, with each word's array picked by the number of ones in its ``tsv_dn_seq`` in four passes, so that every PC sends every ``seq`` to every array while the ``seq`` values one bit away leave on other arrays, and a word can start only once the word 16 older with the same ``seq`` has left the tile
 ``reset_core``  ``rst_n`` alone in mid-traffic and inside a word, at its minimum length, with no handshake during reset and an access in the first cycle after it ends, then both resets asserted in test mode on ``scan_clk``, through which every ready output stays high and the registers written before keep their values
 ``reset_axi``   ``axi_aresetn`` alone in mid-traffic with a ring access in flight, at its minimum length, and an access in the first cycle after it ends
-``reset_both``  both resets from a random start state at their minimum lengths, released in each ``clk`` cycle of a ``clk_axi`` period
+``reset_both``  both resets from a random start state at their minimum lengths, released in each ``clk`` cycle of a ``clk_axi`` period; every tile's ``FLUSH_COUNT`` and ``TOTAL_FLUSH`` read 0 after the power-up reset
 ==============  ==================
+
+The tile bench (``make sim-tile``) drives one tile's ports: a far side on
+``tsv_up_``, a host on ``phy_rd_`` and the ring port, with a reference of
+what each TSV port takes. Every run is built at ``REMAP_REACH`` 4 and 8, the
+least and the largest that the requirements accept. Its runs are:
+
+===============  ==================
+run              traffic and checks
+===============  ==================
+``spare_flush``  read paths filled from all four arrays with the host stopped, then a flush; every spare monitor's count, ``SPARE_TSV`` and ``FLUSH_COUNT`` against the beats the ports took
+``frame_flush``  words with one tag fault, followed 0 to 2 cycles after the port takes the bad beat by a disable and flush; ``ERROR`` against the port's own framing
+``timing``       the cycle in which a monitor hit or a framing error reaches its register, against clears and reads performed from ``t+1`` to ``t+5``, with and without backpressure
+``ring_reset``   ``rst_n`` falling 0 to 2 cycles after a ring request enters; no valid or ready output high while the tile's reset register is set, and the response only where it is due before the reset
+``flush_reset``  ``FLUSH_COUNT`` 0 after the power-up reset, and after resets whose ``rst_n`` falls 0 to 7 cycles after a flush request enters, so that the reset register is set in each cycle from before the flush to after its count reaches the register
+===============  ==================
+
+One run of ``ring_reset`` and one of ``flush_reset`` start from random
+register values. ``make sim-tile-bad`` builds the tile bench on a copy of
+the RTL whose register of dropped beats is not cleared by reset, and passes
+only if both ``flush_reset`` runs fail on it.
 
 The ordering and grant rules (word grants in both directions, ``seq`` order
 at R3, drain and flush) are model-checked for order, lost or duplicated beats

@@ -932,3 +932,25 @@ and 27 ps setup uncertainty unless the record says otherwise. A dash means the s
      - -
      - -
      - ``top_closure_7.rst``
+   * - mutants-3
+     - top
+     - 4f92f81
+     - testbench, coverage and mutant check as in continuous integration, after the ``FLUSH_COUNT`` reads in ``reset_both`` (29 of 30, 20 of 20 in control logic)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutants.rst``
+   * - mutants-3
+     - tile
+     - 4f92f81
+     - the same check at the tile (27 of 30, 18 of 20 in control logic)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ``mutants.rst``

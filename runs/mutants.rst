@@ -156,3 +156,58 @@ not examined here.
 
 Commits named here are those on main. The runs were made in a separate clone holding the same
 changes on top of commit f578afa, before they were put onto main.
+
+Reset of the tile's register of dropped beats
+---------------------------------------------
+
+A fault found outside these runs survived every test in continuous integration at commit fad8e11:
+in ``rtl/tile/tdr_tile.sv`` the register of dropped beats (the one-cycle sum of every unit's drop
+count, which ``FLUSH_COUNT`` adds up each cycle) with the line that clears it in reset removed.
+It shows at the tile's ports, at any ``REMAP_REACH``, as a ``FLUSH_COUNT`` that reads other than its
+reset value 0 after a reset: the register then keeps the sum of the cycle before the reset register
+was set, and ``FLUSH_COUNT`` takes it in the first cycle after reset. That sum is non-zero when the
+reset register is set in the cycle after a flush's drops reach it, or from the power-up state. No
+run read ``FLUSH_COUNT`` after such a reset: the tile bench's ``ring_reset`` run starts from random
+register values but never reads ``FLUSH_COUNT`` and flushes nothing, and no reset in the top bench
+comes just after a flush.
+
+Two tests were added:
+
+- Tile bench run ``flush_reset`` (commit 4af912b): ``FLUSH_COUNT`` must read 0 after the power-up
+  reset and after each reset whose ``rst_n`` falls 0 to 7 cycles after a flush request enters
+  ``cfg_in``, with the read paths of all four arrays holding beats (56 with seed 1). A flush with
+  no reset first shows ``FLUSH_COUNT`` equal to the beats that the TSV ports took. One of its two
+  runs starts from random register values. Every tile bench run is now built at ``REMAP_REACH`` 4
+  and 8.
+- Top bench run ``reset_both`` (commit 4f92f81), which starts from random register values, reads
+  every tile's ``FLUSH_COUNT`` and then its ``TOTAL_FLUSH`` after the power-up reset and requires 0.
+
+``make sim-tile-bad``, a step of continuous integration, builds the tile bench at ``REMAP_REACH`` 8
+on a copy of the RTL without that line and passes only if both ``flush_reset`` runs fail. Its
+output at commit 4af912b:
+
+.. code-block:: text
+
+   FAIL  +test=flush_reset +seed=1
+       BENCH FAIL flush_reset cycle 1331 FLUSH_COUNT after a reset whose rst_n fell 3 cycles after a flush of 56 beats entered: register 0x080 reads 0x00000030, expected 0x00000000
+       BENCH FAIL flush_reset cycle 1600 FLUSH_COUNT after a reset whose rst_n fell 4 cycles after a flush of 56 beats entered: register 0x080 reads 0x00000008, expected 0x00000000
+   FAIL  +test=flush_reset +seed=2 +verilator+rand+reset+2 +verilator+seed+3
+       BENCH FAIL flush_reset cycle 20 FLUSH_COUNT after the power-up reset: register 0x080 reads 0x00000059, expected 0x00000000
+       (and the two failures above)
+   every FLUSH_COUNT run failed on the bad copy, as it must
+
+The flush's drops reach the sum in two cycles (48 beats, then 8), so the resets 3 and 4 cycles
+after the request catch the fault, and the others are the window around them. A build of the top
+bench with the same copy of the tile failed ``reset_both`` once: ``FLUSH_COUNT tile 6 after the
+power-up reset: read of e200 gave 00000001``. The other seven tiles started with no stale count, so
+the catch at the top rests on the start values of its seed; the tile's ``flush_reset`` run is the
+test that does not. That top build is not part of the repository. On the RTL all 20 tile bench runs
+and ``reset_both`` pass.
+
+Run mutants-3 repeated both levels' checks at commit 4f92f81 (``signoff run signoff/tdr_top.toml
+--only lock,design,bench,coverage,mutants -j 3``, and the same on ``signoff/tdr_tile.toml``, the
+two side by side). Its draw does not hold this fault, and the figures are those of mutants-2: the
+top caught 29 of 30 and 20 of 20 in control logic (survivor 19), the tile 27 of 30 and 18 of 20
+(survivors 9, 14 and 25 over all modules, 95 and 97 in control logic). Coverage at the top is 772
+of 774 lines and 385 of 389 branches. The twelve top runs took 43 s together, beside the tile's
+check, and 78,428 cycles against 76,962 before.
