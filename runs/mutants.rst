@@ -210,4 +210,4 @@ two side by side). Its draw does not hold this fault, and the figures are those 
 top caught 29 of 30 and 20 of 20 in control logic (survivor 19), the tile 27 of 30 and 18 of 20
 (survivors 9, 14 and 25 over all modules, 95 and 97 in control logic). Coverage at the top is 772
 of 774 lines and 385 of 389 branches. The twelve top runs took 43 s together, beside the tile's
-check, and 78,428 cycles against 76,962 before.
+check, and 78,428 cycles.
