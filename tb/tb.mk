@@ -97,7 +97,8 @@ sim-tile:
 	done; test $$failed -eq 0
 
 # The FLUSH_COUNT runs on a copy of the RTL whose register of dropped beats is not cleared by the
-# tile's reset must fail: the copy lacks one line, and every run must end other than BENCH PASS.
+# tile's reset must fail: the copy lacks one line, and each run must end on its bench's own verdict
+# BENCH FAIL after a failure of FLUSH_COUNT (a crash or a run cut short does not count).
 TILE_TB_BAD := $(TILE_TB_BUILD)/bad
 TILE_TB_BAD_LINE := dropped_beats <= 8'd0;
 TILE_TB_BAD_FILES := $(patsubst rtl/tile/tdr_tile.sv,$(TILE_TB_BAD)/tdr_tile.sv,$(TILE_TB_FILES))
@@ -108,9 +109,23 @@ $(TILE_TB_BAD)/tdr_tile.sv: rtl/tile/tdr_tile.sv tb/tb.mk
 	grep -v -F "$(TILE_TB_BAD_LINE)" $< > $@
 
 $(TILE_TB_BAD)/obj/Vtdr_tile_tb: $(TILE_TB_BAD_FILES) design.json
+	mkdir -p $(TILE_TB_BAD)
 	$(call tile_bench_build,$(TILE_TB_BAD)/obj,8,$(TILE_TB_BAD_FILES))
 
 sim-tile-bad: $(TILE_TB_BAD)/obj/Vtdr_tile_tb
-	@for run in $(filter +test=flush_reset%,$(TILE_TB_RUNS)); do \
-	  $(call tile_bench_runs,$<,$(TILE_TB_BAD),$$run) && { echo "the run passed on the bad copy"; exit 1; }; \
-	done; echo "every FLUSH_COUNT run failed on the bad copy, as it must"
+	@failed=0; \
+	for run in $(filter +test=flush_reset%,$(TILE_TB_RUNS)); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  log=$(TILE_TB_BAD)/$$(echo $$run | tr -d '+' | tr ',=' '_-').log; \
+	  $< $$args > $$log 2>&1; \
+	  if grep -v '^- ' $$log | tail -n 1 | grep -q '^BENCH FAIL flush_reset: [0-9]* failures$$' && \
+	     grep -q '^BENCH FAIL flush_reset cycle [0-9]* FLUSH_COUNT' $$log; then \
+	    echo "FAILS, as it must, on the bad copy: $$args"; \
+	    grep '^BENCH FAIL' $$log | head -n 4 | sed 's/^/    /'; \
+	  else \
+	    echo "NOT CAUGHT on the bad copy: $$args ($$log)"; \
+	    grep -v '^- ' $$log | tail -n 3 | sed 's/^/    /'; \
+	    failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0
