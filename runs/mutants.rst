@@ -183,18 +183,20 @@ Two tests were added:
   every tile's ``FLUSH_COUNT`` and then its ``TOTAL_FLUSH`` after the power-up reset and requires 0.
 
 ``make sim-tile-bad``, a step of continuous integration, builds the tile bench at ``REMAP_REACH`` 8
-on a copy of the RTL without that line and passes only if both ``flush_reset`` runs fail. Its
-output at commit 4af912b:
+on a copy of the RTL without that line and passes only if both ``flush_reset`` runs end on the
+bench's verdict ``BENCH FAIL`` after a failure of ``FLUSH_COUNT``; a crash or a run cut short does
+not count. Built on the RTL itself instead of the copy, it reports both runs as not caught and
+fails. Its output at commit 4af912b, with the verdict lines of the commit after it:
 
 .. code-block:: text
 
-   FAIL  +test=flush_reset +seed=1
+   FAILS, as it must, on the bad copy: +test=flush_reset +seed=1
        BENCH FAIL flush_reset cycle 1331 FLUSH_COUNT after a reset whose rst_n fell 3 cycles after a flush of 56 beats entered: register 0x080 reads 0x00000030, expected 0x00000000
        BENCH FAIL flush_reset cycle 1600 FLUSH_COUNT after a reset whose rst_n fell 4 cycles after a flush of 56 beats entered: register 0x080 reads 0x00000008, expected 0x00000000
-   FAIL  +test=flush_reset +seed=2 +verilator+rand+reset+2 +verilator+seed+3
+       BENCH FAIL flush_reset: 2 failures
+   FAILS, as it must, on the bad copy: +test=flush_reset +seed=2 +verilator+rand+reset+2 +verilator+seed+3
        BENCH FAIL flush_reset cycle 20 FLUSH_COUNT after the power-up reset: register 0x080 reads 0x00000059, expected 0x00000000
        (and the two failures above)
-   every FLUSH_COUNT run failed on the bad copy, as it must
 
 The flush's drops reach the sum in two cycles (48 beats, then 8), so the resets 3 and 4 cycles
 after the request catch the fault, and the others are the window around them. A build of the top
