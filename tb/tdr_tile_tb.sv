@@ -453,13 +453,18 @@ module tdr_tile_tb #(
     end
   endtask
 
+  // Disable, and wait until the TSV ports have settled
+  task automatic disable_and_settle();
+    write_register(R_CTRL, 32'h0);
+    wait_port_quiet();
+  endtask
+
   // Disable, flush once the ports have settled, and restart the far side. The
   // far side keeps offering its stalled beats until the flush is answered, and
   // the settled port must take none of them.
   task automatic disable_and_flush();
     int taken;
-    write_register(R_CTRL, 32'h0);
-    wait_port_quiet();
+    disable_and_settle();
     taken = total_taken();
     write_register(R_CTRL, 32'h2);
     if (total_taken() != taken)
@@ -467,19 +472,24 @@ module tdr_tile_tb #(
     restart_far_side();
   endtask
 
-  // Spare monitors against beats that a flush drops
-  // Words on all four arrays while the host takes nothing, so each read path
-  // fills back to its TSV port; then a flush drops what the tile holds.
-  task automatic test_spare_flush();
-    logic [31:0] value;
-    far_spare = $test$plusargs("spare=random") ? SPARE_RANDOM : SPARE_ONES;
+  // All four arrays send words for the given cycles while the host takes
+  // nothing, so each read path fills back to its TSV port
+  task automatic fill_read_paths(int cycles);
     host_ready_pct = 0;
     for (int a = 0; a < ARRAYS; a++)
       far_generate[a] = 1;
-    repeat (300) tick();
+    repeat (cycles) tick();
     for (int a = 0; a < ARRAYS; a++)
       far_generate[a] = 0;
     repeat (20) tick();
+  endtask
+
+  // Spare monitors against beats that a flush drops
+  // Read paths filled from all four arrays; then a flush drops what the tile holds.
+  task automatic test_spare_flush();
+    logic [31:0] value;
+    far_spare = $test$plusargs("spare=random") ? SPARE_RANDOM : SPARE_ONES;
+    fill_read_paths(300);
     disable_and_flush();
     repeat (QUIET_CYCLES) tick();
 
@@ -741,15 +751,8 @@ module tdr_tile_tb #(
     int taken_before;
     taken_before = total_taken();
     far_spare = SPARE_RANDOM;
-    host_ready_pct = 0;
-    for (int a = 0; a < ARRAYS; a++)
-      far_generate[a] = 1;
-    repeat (200) tick();
-    for (int a = 0; a < ARRAYS; a++)
-      far_generate[a] = 0;
-    repeat (20) tick();
-    write_register(R_CTRL, 32'h0);
-    wait_port_quiet();
+    fill_read_paths(200);
+    disable_and_settle();
     held = total_taken() - taken_before;
   endtask
 
