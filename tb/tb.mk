@@ -65,12 +65,16 @@ TILE_TB_RUNS := \
 tile_bench_build = verilator --binary --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style --top-module tdr_tile_tb \
   -GREMAP_REACH=$(2) -Mdir $(1) $(TB_CELLS) $(3)
 
+# $(call tile_bench_run,BINARY,LOG_DIR): runs the entry in shell variable run, its plusargs in args
+# and its output in the file named by log
+tile_bench_run = args=$$(echo $$run | tr ',' ' '); \
+	  log=$(2)/$$(echo $$run | tr -d '+' | tr ',=' '_-').log; \
+	  $(1) $$args > $$log 2>&1
+
 # $(call tile_bench_runs,BINARY,LOG_DIR,RUNS): one line PASS or FAIL a run, and fails if any run fails
 tile_bench_runs = failed=0; \
 	for run in $(3); do \
-	  args=$$(echo $$run | tr ',' ' '); \
-	  log=$(2)/$$(echo $$run | tr -d '+' | tr ',=' '_-').log; \
-	  $(1) $$args > $$log 2>&1; \
+	  $(call tile_bench_run,$(1),$(2)); \
 	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
 	    echo "PASS  $$args"; \
 	  else \
@@ -115,9 +119,7 @@ $(TILE_TB_BAD)/obj/Vtdr_tile_tb: $(TILE_TB_BAD_FILES) design.json
 sim-tile-bad: $(TILE_TB_BAD)/obj/Vtdr_tile_tb
 	@failed=0; \
 	for run in $(filter +test=flush_reset%,$(TILE_TB_RUNS)); do \
-	  args=$$(echo $$run | tr ',' ' '); \
-	  log=$(TILE_TB_BAD)/$$(echo $$run | tr -d '+' | tr ',=' '_-').log; \
-	  $< $$args > $$log 2>&1; \
+	  $(call tile_bench_run,$<,$(TILE_TB_BAD)); \
 	  if grep -v '^- ' $$log | tail -n 1 | grep -q '^BENCH FAIL flush_reset: [0-9]* failures$$' && \
 	     grep -q '^BENCH FAIL flush_reset cycle [0-9]* FLUSH_COUNT' $$log; then \
 	    echo "FAILS, as it must, on the bad copy: $$args"; \
